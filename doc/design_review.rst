@@ -1,0 +1,161 @@
+Design review
+=============
+
+Each row is a fault that a review showed with a concrete failing case (R1 to
+R11 in the plan, C1 to C5 in later changes to the slot protocol), with its fix
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a mesh loop of 8 and 8 credits, each credit reaches the counter
+       a cycle late and allows a flit a cycle after that, so only 8 flits
+       leave in 10 cycles. Taking credits one flit at a time at the
+       scheduler gives 8 flits in 15.
+     - serious
+     - The scheduler reserves both credits of a message when it picks it.
+       ``MESH_CREDITS`` is derived from the loop plus the NTX's own 7
+       cycles, which gives 12 for the mesh stop's loop of 5.
+     - ``+test=workload`` at exactly 12 credits, ``+test=credits`` (full
+       rate at loop 5, lower rate at loop 6)
+   * - R2
+     - Core 4 stores word 6 in cycle -2, word 7 in cycle -1 and the commit in
+       cycle 0 on an idle block. A port that issues a write every two cycles
+       retires word 7 in cycle 3, and the head flit reaches the pins in
+       cycle 10, or 16 behind an eight-word burst.
+     - serious
+     - The port issues one operation a cycle with two bank requests
+       outstanding and retires in order, and the scheduler register drives
+       the SRAM read pins. The worst uncontended case is 8 cycles.
+     - ``+test=latency`` (commit after stored words and right behind an
+       eight-word burst, larger one printed as
+       ``uncontended_commit_latency_cycles``)
+   * - R3
+     - The tail read of core 5's slot 2 and a squash of its slot 6 free two
+       slots in the same cycle, but one ``core_free_valid`` carries one
+       return, so one is lost for good. A squash of a slot that is still FREE
+       gave no return at all.
+     - serious
+     - Each tracker keeps its owed returns and delivers one a cycle. Every
+       accepted squash is returned once (extended by C2).
+     - ``+test=free``, ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - R4
+     - Reset is asserted while core 0's slot 3 is COMMITTED. Its state
+       register loads only under an enable that stays low in reset, so it
+       stays COMMITTED while the queue pointers clear, and the slot is
+       never sent or freed.
+     - serious
+     - The enable of every clock gate in front of reset registers includes
+       the synchronized reset.
+     - ``+test=reset`` (mid-traffic, filling and committed slots), the
+       four-state simulation after reset
+   * - R5
+     - Core 5 has stored words 0 to 3 of slot 2 when the NTX alone is reset.
+       Its store buffer then drains words 4 to 7 and the commit, and slot 2
+       waits at the queue head with mask 0xF0 forever.
+     - serious
+     - The cores' store ports and the mesh stop are reset with the NTX and
+       leave reset no later than it does. The interface states what a
+       reset of the NTX alone does.
+     - ``+test=reset`` (bench cores reset with the NTX, an access on each
+       port in the first cycle after reset)
+   * - R6
+     - Core 2's slot 0 leaves and is returned, and then a duplicate commit
+       of slot 0 arrives. It is taken as a new commit with an empty mask and
+       holds core 2's queue until the slot is used again.
+     - serious
+     - None to the rule. Dropping a commit to a FREE slot would also drop a
+       legal commit that drains before its words. The interface states the
+       outcome, and a squash of the slot recovers.
+     - ``+test=errors`` (duplicate commit and its recovery)
+   * - R7
+     - Opcode 3 gets neither a grant nor a tracker action, so the port never
+       retires it. With ``SLOTS_PER_CORE`` = 6, a store to slot 6 has no
+       tracker state.
+     - minor
+     - Both are dropped as errors and retire, and their credits return.
+     - ``+test=errors`` (error counts and credits)
+   * - R8
+     - The crossbar path in RVT is 93 ps clock to output, 216 ps of wire on
+       M6, 270 ps of arbiter, 60 ps of select buffer and 160 ps of mux, 799
+       ps against 794 ps allowed, or 864 ps on M4.
+     - serious
+     - LVT is the main threshold (about 680 ps), RVT serves paths with slack
+       and SLVT only failing ones, up to 28%. If the path still fails, the
+       requests are registered beside each bank.
+     - first placed timing report read by path class, threshold voltage
+       census
+   * - R9
+     - The kit's Liberty charges 1.345 pJ on every edge of ``rclk`` and
+       ``wclk``, about 6 mW a macro at 1.1 GHz, against the 1.5 mW that the
+       IR target assumes.
+     - serious
+     - Each SRAM clock is gated on its own enable in ``ntx_sram``, about
+       1.5 mW a macro at the sustained rate. Sign-off adds 1.5 mW a macro on
+       top, which is conservative.
+     - sign-off power and IR drop on the activity of ``+test=workload``
+   * - R10
+     - With each gather half built as one 8:1 block, the cut beside it
+       carries 512 gather wires, about 1,960 in all against about 2,150
+       tracks on M4 and M6.
+     - minor
+     - The gather is one 256-bit bus into which each bank steers its lane,
+       so every cut carries 256 gather wires.
+     - congestion map of the first global route and the worst cut's wire
+       count
+   * - R11
+     - 48,000 cells at synthesis, 3,200 scan hold buffers, 2,800 repeaters
+       and 600 clock buffers make about 55,000 placed cells against the
+       planned 50,000.
+     - minor
+     - ``SLOTS_PER_CORE`` is set from the count at the first placement, and
+       the specification corrects the planned size if it is still off.
+     - cell counts of the first synthesis and placement in the run table
+   * - C1
+     - A core squashes a slot while one of its writes is still in the store
+       buffer. The write drains after the squash and is sent with the slot's
+       next message.
+     - serious
+     - Rule 3 for the core requires a squash to follow every earlier write
+       to its slot, and no store to the slot until it is held again.
+     - protocol model ``ntx_messages``, random runs (which keep the rule)
+   * - C2
+     - A squash racing a departing message returned the slot once or twice
+       depending on timing, and two pending returns of one slot merged into
+       one bit.
+     - serious
+     - Returns are counted, one per accepted commit and one per squash,
+       dropped squashes included, and delivered once the slot is FREE. Two
+       owed returns give two pulses, and the core holds the slot again after
+       all of them.
+     - ``+test=free``, random runs
+   * - C3
+     - A core's commits drain from its store buffer out of order, so its
+       messages leave out of order.
+     - serious
+     - Rule 1 for the core requires its commits and squashes to reach the
+       NTX in program order relative to each other.
+     - protocol model ``ntx_messages``
+   * - C4
+     - Two cores write one bank every second cycle, and a third core whose
+       requests fall in the same cycles as one of them never wins, despite
+       round robin.
+     - serious
+     - The bank arbiter serves ports that have lost ahead of the others
+       (loser priority).
+     - ``+test=starve``, protocol model ``ntx_pipeline``
+   * - C5
+     - A reset falls between the two beats of a configuration write. After
+       reset the sender offers the data beat, which is decoded as a new
+       packet.
+     - minor
+     - The configuration sender's packet and response state is reset with
+       the NTX (interface, section "Reset").
+     - ``+test=reset`` (reset inside a configuration packet)

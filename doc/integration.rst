@@ -1,0 +1,163 @@
+Integration notes
+=================
+
+Mynah-NTX is a hardened ASAP7 block of about 376 x 75 um that you place as a
+strip between a cluster's 16 cores (north) and its mesh stop in the mesh row
+(south). It takes the cores' message stores on its north edge and sends
+flits to the mesh stop on its south edge. This page lists what the block
+needs from the chip around it and the views that you get. The behaviour at
+the pins is specified in "Mynah-NTX interface".
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Neighbour
+     - What it must provide
+   * - Core store ports
+     - a credit counter per port that starts at ``PORT_CREDITS`` (4) after
+       reset, and the rules for the core in "Mynah-NTX interface", section
+       "Store ports"
+   * - Mesh stop
+     - a credit loop of at most 5 cycles (flit on the pins to its credit
+       pulse on ``mesh_credit``), an input buffer of ``MESH_CREDITS`` (12)
+       flits, and one credit pulse for each flit it takes
+   * - Configuration sender
+     - one-beat reads and two-beat writes on the valid/ready port, and
+       acceptance of the response messages on the mesh
+
+With a longer mesh loop the block still works, but it sends less than one
+flit a cycle. Full rate then needs ``MESH_CREDITS`` = 2 x ceil((L + 7) / 2)
+for a loop of L cycles, which is a new build of the block.
+
+Reset
+-----
+
+``rst_core_n`` is asynchronous and active low, and you must hold it low for
+at least four ``clk_core`` cycles. The block forgets every slot, partial
+message and credit in a reset. You must therefore reset the cores' store
+ports (credit counters, undrained stores and slot ownership), the mesh stop's
+input buffer and credits, and the configuration sender's packet and response
+state together with the block. Each of them must leave reset no later than
+the block's first cycle after reset, which starts at the third rising edge of
+``clk_core`` after ``rst_core_n`` rises.
+
+Clocks and test
+---------------
+
+Connect ``clk_core`` (1.1 GHz) to the chip's functional clock tree. Its pin
+lies near the centre of the south edge, and the block's own tree starts
+there. The Liberty views carry the block's clock insertion delay, so you can
+balance the chip's registers on the port paths against it.
+
+``clk_scan`` (100 MHz, asynchronous to ``clk_core``) is used for scan shift
+only. ``scan_mode`` selects it through a plain clock mux, so change
+``scan_mode`` only while the block is in reset or both clocks are stopped.
+Hold ``scan_mode`` and ``scan_en`` at 0 in functional mode, and reset the
+block after every shift.
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold about 720
+flip-flops each. The scan flip-flops have only an inverted output, so each
+chain inverts its data once per flip-flop. The exact chain lengths follow
+from the stitched netlist.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Signals
+     - Pins
+     - Layer and pitch
+   * - North
+     - ``core_*``, core 0 at the west end to core 15 at the east end, each
+       core's 78 pins within its sixteenth of the edge
+     - 1,248
+     - M5, about 0.30 um
+   * - South
+     - scan ports to the west, clock and reset near the centre, ``mesh_*``
+       around the centre, ``cfg_*`` east of them
+     - 361
+     - M5, 0.288 um or more
+   * - West, east
+     - none
+     - 0
+     -
+
+Place the block so that each core's ports face that core. The block's
+signals use M1 to M7, so treat its outline as blocked on those layers. M8 and
+M9 carry its power straps.
+
+The port budgets outside the block are 364 ps for the core ports and their
+credits, 409 ps for the mesh port and 455 ps for the configuration port,
+counted from the mean clock arrival at the block's registers. Your
+neighbour's register, its wires and any repeaters must fit in that time.
+Every port is registered at its pin inside the block.
+
+Power
+-----
+
+The supply pins are the block's vertical M9 straps for VDD and VSS, which run
+the full height of the strip. Their positions and widths are in the LEF.
+Connect them either by continuing the chip's M9 straps in line at the north
+and south edges, or by landing bumps on them. The straps must be fed on both
+rails, because the block has no other supply pins.
+
+The static IR drop may be at most 3% of the supply on each rail, and the
+drops of the chip and the block add. The block keeps its own drop, from its
+M9 straps to its cells, within 1%. Your grid must keep the drop from the
+bumps to the block's straps within 2% at the block's power from its sign-off
+report. That power counts 1.5 mW on top of the Liberty power of each of the
+16 SRAMs.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both revisions from a clean checkout.
+Rev A's go to ``build/views/mynah_ntx/`` and rev B's to
+``build/views/mynah_ntx_revb/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout, with the 16 SRAMs as empty cells named
+       ``fakeregfile_64x64``, because the kit has no layout for them, so
+       your merge must allow those cells
+   * - LEF
+     - the abstract with outline, signal pins on M5, M9 supply pins and
+       obstructions
+   * - Liberty
+     - one file for each corner (SS, TT and FF), each written on its own
+       from constraints without a driving cell, so the arcs count no input
+       driver
+   * - Netlist
+     - the final Verilog netlist with the scan chains
+   * - SPEF
+     - the extracted parasitics (ASAP7 has one RC set)
+   * - SDC
+     - the constraints of each mode (``func`` and ``shift``)
+
+Rev A and rev B
+---------------
+
+Rev A signs off first. Rev B adds a CRC-32C of each message in the tail flit's
+sideband, which rev A drives with zero, and its ``ID`` register reads
+0x4E545842 instead of 0x4E545841. The mesh stop can therefore check the CRC
+only with rev B.
+
+Both revisions have the same outline, pins, macro placement and power grid,
+and sign-off checks that rev B's outline and pins equal rev A's. You can
+replace rev A with rev B without changing the chip's floorplan, pin
+connections or grid. The standard cells are placed and routed again, so you
+must take rev B's netlist, Liberty, SPEF and GDS and time and check the chip
+with them.

@@ -1,0 +1,350 @@
+Mynah-NTX interface
+===================
+
+Mynah-NTX takes message stores from the 16 cores of one cluster and sends
+each committed message to the mesh stop as two 256-bit flits. This page
+gives everything that you can see at the block's pins and registers. A
+testbench written from it alone should be able to predict every output
+cycle by cycle, except where the page says that the order is free.
+
+All signals are synchronous to the rising edge of ``clk_core`` unless stated
+otherwise. Every output is driven from a flip-flop, and every input is
+captured in a flip-flop at the pin.
+
+Parameters
+----------
+
+========================  =======  =============================================
+Parameter                 Value    Meaning
+========================  =======  =============================================
+``SLOTS_PER_CORE``        8        message slots per core (6 to 8 allowed)
+``PORT_CREDITS``          4        store credits per core port (store FIFO depth)
+``MESH_CREDITS``          12       flit credits held after reset
+========================  =======  =============================================
+
+Ports
+-----
+
+Per-core fields are packed vectors, with core ``c`` in slice ``c``. For
+example, ``core_data[64*c+63:64*c]`` is the data of core ``c``.
+
+=====================  ====  ========  ====================================================
+Port                   Dir   Width     Meaning
+=====================  ====  ========  ====================================================
+``clk_core``           in    1         functional clock, 909 ps
+``rst_core_n``         in    1         reset, asynchronous, active low
+``core_valid``         in    16        a store is on the core's fields this cycle
+``core_op``            in    16 x 2    0 write, 1 commit, 2 squash, 3 reserved
+``core_slot``          in    16 x 3    message slot
+``core_word``          in    16 x 3    word index (write), last word index (commit)
+``core_data``          in    16 x 64   store data (write only)
+``core_credit``        out   16        one pulse returns one store credit
+``core_free_valid``    out   16        a slot of this core is returned
+``core_free_slot``     out   16 x 3    the returned slot
+``mesh_valid``         out   1         a flit is on ``mesh_flit`` and ``mesh_side``
+``mesh_flit``          out   256       flit data
+``mesh_side``          out   32        sideband
+``mesh_credit``        in    1         one pulse returns one flit credit
+``cfg_valid``          in    1         a configuration beat is offered
+``cfg_ready``          out   1         the beat is taken when both are high
+``cfg_data``           in    32        configuration beat
+``clk_scan``           in    1         test clock, 10 ns, scan shift only
+``scan_mode``          in    1         selects ``clk_scan`` as the clock
+``scan_en``            in    1         shift enable
+``scan_in``            in    16        scan chain inputs
+``scan_out``           out   16        scan chain outputs
+=====================  ====  ========  ====================================================
+
+In functional mode ``scan_mode`` and ``scan_en`` must be 0 and ``scan_in``
+is ignored. ``scan_out`` has no functional meaning.
+
+Store ports
+-----------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A core writes a message of one to eight 64-bit words into one of its
+``SLOTS_PER_CORE`` slots and then commits it. Word 0 is the message header,
+which the NTX does not interpret. Each store (write, commit or squash) is one
+cycle with ``core_valid`` high, and uses one credit.
+
+The core holds a credit counter, which is ``PORT_CREDITS`` after reset. It
+may present a store only while the counter is above zero. The NTX returns one
+credit with each one-cycle pulse on ``core_credit``. After a reset the NTX
+returns ``PORT_CREDITS`` credits, one a cycle, before any other credit. The
+NTX never returns more credits than the core has used. A store presented
+without a credit is a protocol violation and its outcome is undefined.
+
+======  ===================================================================
+Op      Fields used
+======  ===================================================================
+write   ``core_slot``, ``core_word`` (word index), ``core_data``
+commit  ``core_slot``, ``core_word`` (index of the last word, so length is
+        ``core_word`` + 1)
+squash  ``core_slot``
+======  ===================================================================
+
+Writes may reach the NTX in any order, and a commit may reach it before the
+writes of its message. The commit then waits until words 0 to length - 1
+have all been written. Words at and beyond the length are sent as zero.
+
+Rules for the core
+~~~~~~~~~~~~~~~~~~
+
+The store buffers of a core may reorder writes, but the core must keep these
+rules. Where it breaks one, the outcome is undefined, except as stated in
+`Errors`_.
+
+#. Commits and squashes of one core reach the NTX in program order relative to
+   each other. Only writes may pass them or be passed by them.
+#. A core uses a slot only after it holds it. Every slot is held after reset.
+   A core gives a slot up with a commit or a squash, and holds it again once
+   every return owed for it has arrived (see `Slot returns`_).
+#. A squash is sent only after every earlier write to that slot has reached
+   the NTX, and no store to the slot follows it until the slot is held
+   again.
+#. A core sends at most one commit for each message.
+
+Slot states
+~~~~~~~~~~~
+
+The NTX keeps a state, a word mask and a length for each slot. FILLING is
+FREE with at least one mask bit set.
+
+====================  =========================  ================================  ==============================
+State                 Write of word w            Commit                            Squash
+====================  =========================  ================================  ==============================
+FREE, FILLING         stored, mask bit w set     COMMITTED, length = word + 1,     mask cleared, slot FREE,
+                                                 joins the core's commit queue     one squash return
+COMMITTED,            stored if bit w is clear   error, dropped                    message dropped when it
+incomplete            and w < length, else                                         reaches the queue head,
+                      error, dropped                                               one squash return
+COMMITTED, complete   error, dropped             error, dropped                    error, message still sent,
+or LEAVING                                                                         one squash return
+====================  =========================  ================================  ==============================
+
+A slot is complete when its mask covers words 0 to length - 1. It is LEAVING
+from the cycle the egress scheduler picks it until the SRAM read of its tail
+flit is issued, when it becomes FREE with an empty mask.
+
+A write that is dropped does not change the message buffer. A write to a
+word that is already stored in FREE or FILLING overwrites it.
+
+Commit order
+~~~~~~~~~~~~
+
+Each core has a commit queue. A commit joins it in the order in which the
+core's port takes it. The queue head leaves when its slot is complete, or is
+dropped when its slot was squashed. A later message of the same core never
+leaves before an earlier one. Messages of different cores are interleaved
+by the egress scheduler in round-robin order.
+
+Slot returns
+~~~~~~~~~~~~
+
+The NTX returns a slot with a one-cycle pulse on ``core_free_valid`` and the
+slot's number on ``core_free_slot``. It owes exactly one return:
+
+* for each accepted commit, when its message has left (its tail read has
+  been issued) or has been dropped at the queue head;
+* for each squash, dropped ones included, once the slot is FREE.
+
+A squash of a FREE slot is returned as well. Both returns owed for one slot
+are delivered, as two pulses. Returns are delivered one a cycle in each core,
+so a return can be late by up to 2 x ``SLOTS_PER_CORE`` - 1 cycles while
+others wait. Which pending return goes first is free.
+
+A core that squashes slot s therefore holds it again after one return for
+the squash plus one for each of its commits of s that has not been returned.
+
+Duplicate commit
+~~~~~~~~~~~~~~~~
+
+A commit of a slot that is FREE is always taken as the next message's
+commit, even when it repeats the commit of a message that has already left.
+The NTX can't tell a duplicate from a commit that drained before its words.
+Such a commit waits at the head of its core's queue, and holds every later
+commit of that core, until the slot's words arrive or the core squashes the
+slot. A squash is the recovery.
+
+Port order and banks
+~~~~~~~~~~~~~~~~~~~~
+
+The 16 banks are shared by all ports. Where several ports write to one bank
+in one cycle, a round-robin arbiter picks one, and the others try again. A
+port that has lost in a bank is served ahead of ports that have not, so every
+write is stored within a bounded time while the egress runs. The order in
+which writes of different cores are stored is free, and is seen only through
+the time at which messages leave.
+
+Writes of one port to different words may be stored out of order. A commit
+or squash of a port takes effect only after every earlier store of that port
+has been stored or dropped.
+
+Errors
+~~~~~~
+
+These stores are dropped as errors. Each still uses a credit, which is
+returned as usual, and each adds one to the core's error count
+(`Registers`_):
+
+* opcode 3 (reserved);
+* any store to a slot at or above ``SLOTS_PER_CORE``;
+* the writes, commits and squashes marked as errors in `Slot states`_.
+
+A dropped squash still owes its return.
+
+Mesh port
+---------
+
+Flits
+~~~~~
+
+Every message leaves as two flits on consecutive cycles, a head and then a
+tail, with ``mesh_valid`` high in both. The first valid flit after a reset
+is a head. Each 64-bit word w of a flit sits at ``mesh_flit[64*l+63:64*l]``
+with lane l = w mod 4.
+
+=====  =================  ==============================================
+Flit   ``mesh_flit``      ``mesh_side``
+=====  =================  ==============================================
+Head   words 0 to 3       message header, see below
+Tail   words 4 to 7       CRC field: zero in rev A, CRC-32C in rev B
+=====  =================  ==============================================
+
+Head sideband:
+
+=========  ========  ===========================================================
+Bits       Field     Meaning
+=========  ========  ===========================================================
+[0]        kind      0 core message, 1 configuration response
+[4:1]      core      sending core (0 for a configuration response)
+[7:5]      slot      slot of the message (0 for a configuration response)
+[11:8]     length    words in the message, 1 to 8
+[31:12]    zero
+=========  ========  ===========================================================
+
+In rev B the tail's ``mesh_side`` carries the CRC-32C (Castagnoli,
+polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final XOR
+0xFFFFFFFF) of words 0 to length - 1, each word taken as eight bytes, least
+significant byte first. Rev A drives zero there.
+
+Credits
+~~~~~~~
+
+The NTX holds a flit credit counter, which is ``MESH_CREDITS`` after reset.
+Each pulse on ``mesh_credit`` adds one. The scheduler picks a message only
+when the counter holds at least two, and takes both at once, so the two
+flits of a message always leave back to back.
+
+Call L the mesh stop's credit loop: a flit valid on the pins in cycle T has
+its credit pulse on ``mesh_credit`` in cycle T + L at the earliest. A credit
+that arrives in cycle X can be used by a pick in cycle X + 2, and a pick in
+cycle P sends its flits in cycles P + 4 and P + 5. The head flit's credit is
+therefore away for L + 6 cycles and the tail's for L + 7. One flit a cycle
+needs ``MESH_CREDITS`` of at least L + 7. With ``MESH_CREDITS`` = 12 the NTX
+runs at full rate for L up to 5, which is the mesh stop's loop. With L = 6
+each message keeps credits for 25 credit-cycles, so the 12 credits allow at
+most 24 flits in 25 cycles in the long run, and a message takes more than two
+cycles on average.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With enough credits the egress sends one flit a cycle, one message every
+two cycles, however many ports are busy.
+
+Call cycle 0 the cycle in which a commit is valid on ``core_valid``. With no
+other port or message in the way, and its words already stored or stored
+back to back just ahead of it, the head flit is valid on the mesh pins no
+later than cycle 8. The limit is 9.
+
+Configuration port
+------------------
+
+A beat moves when ``cfg_valid`` and ``cfg_ready`` are both high. A packet
+is one beat (read) or two beats (write, the second being the data).
+
+First beat:
+
+=========  =========  =================================================
+Bits       Field      Meaning
+=========  =========  =================================================
+[31:30]    opcode     0 read, 1 write, 2 and 3 reserved
+[29:24]    zero
+[23:16]    tag        returned in the response
+[15:0]     address    byte address of a 32-bit register
+=========  =========  =================================================
+
+After the last beat of a packet ``cfg_ready`` stays low until the packet's
+response has left on the mesh port, then rises again. Every packet is
+answered by exactly one configuration response, a message of length 2:
+
+======  ==============================================================
+Word    Contents
+======  ==============================================================
+0       [15:0] address, [23:16] tag, [25:24] opcode, [27:26] status
+        (0 done, 1 unknown address, 2 reserved opcode), all else zero
+1       for a read, the register's value; for a write, its value after
+        the write (zero with a non-zero status), in bits [31:0]
+2 to 7  zero
+======  ==============================================================
+
+A packet with a reserved opcode is one beat long. A write to a read-only
+register changes nothing and has status 0. The scheduler takes a pending
+response at the next message boundary, ahead of the core messages.
+
+Registers
+---------
+
+============  ===================  ======  ===================================================
+Address       Name                 Access  Meaning
+============  ===================  ======  ===================================================
+0x000         ``ID``               RO      0x4E545841 in rev A, 0x4E545842 in rev B
+0x004         ``PARAMS``           RO      [3:0] ``SLOTS_PER_CORE``, [11:4] ``MESH_CREDITS``,
+                                           [15:12] ``PORT_CREDITS``
+0x008         ``MSG_COUNT``        RW      core messages sent, wraps; a write sets it
+0x00C         ``DROP_COUNT``       RW      messages dropped by a squash, wraps; a write sets it
+0x040 + 4c    ``ERR_COUNT[c]``     RW      [15:0] error count of core c, holds at 0xFFFF;
+                                           a write sets it to the data's [15:0]
+============  ===================  ======  ===================================================
+
+Any other address is unknown. ``MSG_COUNT`` counts a message in the cycle its
+head flit leaves. Where a count changes in the cycle that a write sets it,
+the write wins.
+
+Reset
+-----
+
+``rst_core_n`` is sampled by a two-flip-flop synchronizer on the clock tree's
+root. The control registers are reset at the third rising edge of
+``clk_core`` after ``rst_core_n`` falls, and take their next state again from
+the third rising edge after it rises. Keep ``rst_core_n`` low for at least
+four cycles. The datapath (message buffer, FIFO words, flit registers) is not
+reset.
+
+During reset ``core_credit``, ``core_free_valid``, ``mesh_valid`` and
+``cfg_ready`` are low, and stores, configuration beats and mesh credits are
+ignored. The first cycle after reset is the one that starts at the third
+rising edge after ``rst_core_n`` rises. In it ``cfg_ready`` is high, so a
+beat offered then is taken, and ``core_credit`` is high for the first of
+``PORT_CREDITS`` credits. A core may store in the next cycle.
+
+A reset forgets every slot, every partial message and the flit credits.
+Everything that talks to the NTX must therefore be reset with it and leave
+reset no later than it does: the cores' store ports (credit counters,
+undrained stores and slot ownership), the mesh stop's input buffer and
+credits, and the configuration sender's packet and response state. Where
+that is not done the outcome is undefined. For example, a sender that had a
+write's first beat taken before the reset and offers its data beat after it
+would have that beat decoded as a new packet.
+
+Scan
+----
+
+In ``shift`` mode ``scan_mode`` is 1, so ``clk_scan`` clocks every flip-flop
+except the reset synchronizer, and ``scan_en`` is 1. Each of the 16 chains
+runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flops have only an
+inverted output, so a chain passes its data inverted once for each
+flip-flop, and the testbench must allow for that.

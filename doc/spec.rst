@@ -1,0 +1,955 @@
+Mynah-NTX specification
+=======================
+
+Mynah-NTX is the send side of the on-die network interface in one 16-core
+cluster of the 128-core server processor. Each core builds a message of up
+to eight 64-bit words by storing to NIC registers, in any word order, and a
+commit store hands the message over. The NTX keeps partial messages in a
+banked message buffer of 16 SRAMs and sends every committed message to the
+mesh stop as two 256-bit flits, one flit a cycle. Commits of one core leave
+in the order in which the core made them.
+
+The block is one flat partition in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V,
+100 C). It is a 5:1 strip that lies between the core cluster to the north and
+the mesh row to the south. Rev A is signed off first. Rev B adds a CRC-32C to
+the tail flit in the same outline, pins, macros and power grid.
+
+What you can see at the pins and registers is specified in "Mynah-NTX
+interface". This document describes how the block is built, and where the
+two overlap the interface is the one to follow.
+
+Data flow and units
+-------------------
+
+A store enters the input register of its core port and waits in the port's
+store FIFO, which holds as many entries as the core has credits. The port
+decodes the word's bank and row as the store enters the FIFO. It issues one
+operation a cycle, and a write requests its bank across the bank crossbar.
+Each bank's arbiter grants one port a cycle, and the granted data pass the
+bank's 16:1 write mux into its write register and then into the SRAM. The
+slot tracker of the core records the word in the slot's mask. A commit joins
+the core's commit queue, and once its words are all stored the egress
+scheduler picks it, reads four banks a cycle on the SRAM read ports, gathers
+the words into the flit register and sends them through the output register
+to the mesh pins.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 20 6 45 15
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+     - Cells (estimate)
+   * - Core port
+     - ``ntx_port``
+     - 16
+     - input register, store FIFO behind the credits, bank and row decode,
+       issue with two requests outstanding, write check, in-order retire,
+       credit and free returns
+     - 16 x 1,000
+   * - Slot tracker
+     - ``ntx_slot_tracker``
+     - 16
+     - state, word mask and length of each slot, commit queue, owed
+       returns, error events
+     - 16 x 450 at 8 slots
+   * - Bank
+     - ``ntx_bank``
+     - 16
+     - arbiter (``ntx_rr_arbiter``), 16:1 write mux, write register, read
+       lane steering onto the gather bus, SRAM wrapper (``ntx_sram``)
+     - 16 x 1,400
+   * - Egress
+     - ``ntx_egress``
+     - 1
+     - scheduler with mesh credit reservation, read control, gather bus
+       (``ntx_gather``), flit and output registers, CRC step (zero in rev A)
+     - 2,000
+   * - Configuration
+     - ``ntx_config``
+     - 1
+     - packet decoder, registers, response request
+     - 1,500
+   * - Wrappers
+     - ``ntx_clock_gate``, ``ntx_clock_mux``, ``ntx_reset_sync``,
+       ``ntx_sram``
+     -
+     - ICG cell, clock select, reset synchronizer, memory
+     -
+
+The units add up to about 49,000 cells and 11,500 flip-flops at synthesis.
+Scan hold buffers (about 3,200), bus repeaters (about 2,800) and the clock
+tree (about 600) bring the placed count to about 55,000. All of these are
+estimates until the first placement with scan flip-flops.
+
+The requirements ask for about 50,000 placed cells. ``SLOTS_PER_CORE`` stays
+at 8 until the first placement, and is then set within 6 to 8 to come
+nearest to that count. One slot less per core saves about 900 cells, so 6
+slots still leave about 53,000 by the estimate. If the measured count is
+still off at 6 slots, the planned size in this specification is corrected to
+the measured count rather than cutting more function.
+
+Buffer map
+----------
+
+The buffer follows the banked memory of "The Multi Micro Processor: Memory
+System and Caches", section 5.2.1 (banks picked by the low address bits) and
+section 5.2.2 (one multiplexer and one round-robin arbiter per bank). Here
+the low bits are the word index plus a per-slot skew, so that equal word
+offsets of different slots spread over the banks.
+
+Slot s of core c is slot g = 8c + s of the block. It uses SRAM row r and
+skew k::
+
+    r = {c, s[2:1]}                         (6 bits, 64 rows)
+    k = (c + 4 * s[2:1] + 8 * s[0]) mod 16
+    word w is stored in bank (k + w) mod 16, row r
+
+The two slots that share a row differ only in s[0], so their skews differ by
+8 and they use complementary halves of the banks. Every (row, bank) pair
+therefore holds exactly one word, and the SRAMs' write mask is tied to all
+ones. One message lies in eight different banks, and word w of the same slot
+number lies in a different bank for each of the 16 cores. With fewer than 8
+slots per core, the rows of the missing slots stay unused.
+
+As an example, take slots 6 and 7 of core 5. Both have s[2:1] = 3, so both
+use row 5 x 4 + 3 = 23. Slot 6 has k = (5 + 12 + 0) mod 16 = 1, and slot 7
+has k = (5 + 12 + 8) mod 16 = 9.
+
+.. list-table:: Banks of core 5, slots 6 and 7 (row 23)
+   :header-rows: 1
+
+   * - Word
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Slot 6 (k = 1)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Slot 7 (k = 9)
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 0
+   * - Flit lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+     - 3
+
+The head flit of slot 6 is read from banks 1 to 4 in one cycle and its tail
+from banks 5 to 8 in the next. Each bank b steers its read data to lane
+(b - k) mod 4 of the gather bus, which is word w mod 4 of the flit.
+
+Slot rules and commit order
+---------------------------
+
+The rules that the cores see (slot states, commit order, returns, errors and
+the duplicate commit) are in "Mynah-NTX interface", section "Store ports".
+This section describes the mechanism behind them.
+
+Port issue
+~~~~~~~~~~
+
+Each port takes a store into its input register at the pin and writes it
+into its store FIFO in the next cycle. The FIFO has ``PORT_CREDITS`` (4)
+entries and cannot overflow while the core keeps to its credits. The
+port issues one operation a cycle in FIFO order, and at most two bank
+requests are outstanding. A write to the same bank as an outstanding request
+waits for that request's grant and for the mask update that it causes. The
+grant comes back to the port registered, one cycle after the request. A
+write that was not granted is issued again after the younger one, so writes
+of one port to different words can be stored out of order.
+
+Because a port does not present an operation again before its grant has
+returned, a bank does not see a stale request.
+
+Write check
+~~~~~~~~~~~
+
+A write is checked against its slot's state, mask and length before its bank
+request is presented. A write that the state table drops therefore never
+reaches the SRAM, where it would overwrite a word of a committed or leaving
+message. The check reads the port's own tracker, which sits beside it, and is
+made a cycle ahead so that it stays off the arbiter path.
+
+Only a port's own operations change its slots' state, apart from the egress,
+which only touches complete messages. A write that follows a commit or squash
+of the same slot in its port is checked only after the tracker has taken that
+commit or squash, so that the check sees the new state.
+
+Retire and the tracker
+~~~~~~~~~~~~~~~~~~~~~~
+
+Operations retire in port order. A write retires when its grant has come
+back or the write check has dropped it, and its FIFO entry then returns a
+credit. A commit or squash is handed to the tracker only when every earlier
+operation of its port has retired, and takes effect after all the port's
+earlier stores.
+
+The tracker keeps, for each slot, the state (FREE, COMMITTED or LEAVING,
+with FILLING being FREE with a mask bit set), an 8-bit word mask, the
+length, a squashed flag and a 2-bit count of owed returns. Mask bits are set
+when the write is granted.
+
+Commit queue
+~~~~~~~~~~~~
+
+Each tracker has a commit queue of ``SLOTS_PER_CORE`` entries. A commit is
+accepted only for a FREE or FILLING slot, so a slot is in the queue at most
+once and the queue cannot overflow. The head waits until its mask covers
+words 0 to length - 1 and is then offered to the egress scheduler. A head
+whose slot was squashed is dropped instead, which frees the slot and counts
+in ``DROP_COUNT``. A picked slot is LEAVING until the SRAM read of its tail
+flit is issued, and is then FREE with an empty mask.
+
+Returns
+~~~~~~~
+
+A slot owes one return for each accepted commit and one for each squash,
+dropped squashes included, so the count never exceeds 2. Returns are
+delivered only while the slot is FREE, one a cycle for each core, and two
+owed returns give two pulses. With 8 slots a core has at most 16 returns
+pending, which is why a return can wait up to 15 cycles.
+
+A freed slot can't be written again before the read of its tail has
+finished. The return pulse leaves a cycle after the tail read is issued, and
+the earliest new write of that slot reaches its SRAM several cycles later.
+
+Errors
+~~~~~~
+
+Every dropped operation retires normally, returns its credit and sends an
+error event to the configuration unit, which counts it in the core's
+``ERR_COUNT``. A reserved opcode or a slot at or above ``SLOTS_PER_CORE`` is
+dropped at issue, so it never reaches a bank or the tracker state.
+
+Bank arbitration
+----------------
+
+Each bank has one arbiter, which grants one of the ports that request it in a
+cycle. The grant, the write mux select and the update of the arbiter's state
+all happen in the cycle of the request, so a bank takes a write every cycle.
+
+The arbiter is round robin with loser priority. It records the ports that
+requested and lost while its loser set was empty. As long as the set is not
+empty, requests of ports in it are served first, round robin among them, and
+every grant removes its port from the set. Requests of other ports are served
+only in cycles in which no port of the set requests.
+
+Plain round robin is not enough here, because ports come back every second
+cycle. For example, let ports 1 and 2 request a bank in odd cycles and port 0
+in even cycles. Once port 1 wins in an odd cycle, the pointer moves to port
+2. In the next even cycle only port 0 requests, wins and moves the pointer
+back to port 1, so port 1 wins again in the next odd cycle and port 2 never
+does. With loser priority port 2 enters the loser set in the first odd cycle
+and is served at its next request. In general, a port in the loser set waits
+for at most one grant to each other port of the set.
+The cost is one 16-bit register per bank and a second priority level in front
+of the round robin.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the commit is valid on the core pins. The worst
+case without contention is a core that stores word 7 in cycle -1 and the
+commit in cycle 0, so the commit must wait for word 7.
+
+.. list-table:: Uncontended commit
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Word 7
+     - Commit
+   * - -1
+     - input register
+     -
+   * - 0
+     - FIFO write, bank and row decode
+     - input register
+   * - 1
+     - issued, bank arbiter grants, write mux into the bank write register
+     - FIFO write
+   * - 2
+     - SRAM write, registered grant back at the port, mask bit set, retired
+     - waits for word 7 to retire
+   * - 3
+     -
+     - tracker takes the commit, mask complete, commit queue entry
+   * - 4
+     -
+     - queue head to the egress scheduler, two mesh credits reserved,
+       winner registered
+   * - 5
+     -
+     - row and four read enables reach the SRAM pins from the scheduler
+       register (head read)
+   * - 6
+     -
+     - read data through the gather bus into the flit register (tail read
+       issued)
+   * - 7
+     -
+     - output register (rev B computes the partial CRC here)
+   * - 8
+     -
+     - head flit valid on the mesh pins
+
+A commit therefore reaches the first flit in 8 cycles, one cycle inside the
+limit of 9. A commit right behind a back-to-back burst of eight writes gives
+the same count. The words of one message lie in different banks, so the port
+issues one of them a cycle and the last one retires in cycle 2 as above.
+
+Egress and throughput
+---------------------
+
+The scheduler serves the 16 commit queue heads round robin. A pending
+configuration response goes at the next message boundary, ahead of the core
+messages. A pick puts the slot's row and the four read enables of the head
+on the SRAM pins in the next cycle, and those of the tail in the cycle after.
+The scheduler picks at most once every two cycles, in either phase.
+
+The scheduler picks a message only when it holds two mesh credits, and it
+takes both at once. No stage after the pick can stall, so there is no
+back-pressure path from the pins into the read pipeline. Reads use the
+SRAMs' read ports, which writes never use. The egress therefore sends one
+flit a cycle and one message every two cycles, which is 35.2 GB/s of flit
+data at 1.1 GHz. The writes need only a quarter of the banks' capacity at
+that rate, because 8 words every 2 cycles spread over 16 banks.
+
+Mesh credits
+~~~~~~~~~~~~
+
+Let L be the mesh stop's credit loop, so a flit valid on the pins in cycle T
+has its credit pulse on ``mesh_credit`` in cycle T + L at the earliest. The
+credit is registered at the pin and added to the counter in the next cycle,
+so it can be used by a pick two cycles after it arrives.
+
+.. list-table:: One credit pair, from a pick in cycle P
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Pick, both credits taken
+     - P
+   * - Head and tail flits valid on the pins
+     - P + 4, P + 5
+   * - Their credit pulses, at the earliest
+     - P + 4 + L, P + 5 + L
+   * - Both credits usable again
+     - P + 7 + L
+
+A pair comes back L + 7 cycles after it was taken. At one pick every two
+cycles, full rate therefore needs::
+
+    MESH_CREDITS >= 2 * ceil((L + 7) / 2)
+
+The mesh stop's loop is L = 5, which gives 2 x 6 = 12, so ``MESH_CREDITS``
+is 12. The mesh stop's input buffer must hold that many flits. What you see
+at the pins with a longer loop is given in "Mynah-NTX interface", section
+"Credits".
+
+Configuration
+-------------
+
+``ntx_config`` takes configuration beats on the 32-bit valid/ready port in the
+south band. It decodes a one-beat read or a two-beat write, updates or reads
+its register, and asks the egress for a response message of length 2. It
+keeps ``cfg_ready`` low from the last beat of a packet until that response
+has left. The packet format, the response and the register map are given in
+"Mynah-NTX interface", sections "Configuration port" and "Registers". With
+the planned parameters ``PARAMS`` reads 0x40C8.
+
+Clocks, reset and test
+----------------------
+
+Clocks
+~~~~~~
+
+``clk_core`` (909 ps) and ``clk_scan`` (10 ns, asynchronous, shift only) meet
+in ``ntx_clock_mux``, which ``scan_mode`` selects. Its output is the root of
+the one clock tree. The mux and the reset synchronizer sit beside the clock
+and reset pins near the centre of the south edge, and the tree starts in the
+middle of the strip. Because the mux is a plain select, you must change
+``scan_mode`` only while the block is in reset or both clocks are stopped.
+
+In ``func`` the constraints hold ``scan_mode`` and ``scan_en`` at 0. In
+``shift`` they hold ``scan_mode`` at 1 and leave ``scan_en`` timed.
+
+Reset
+~~~~~
+
+``rst_core_n`` is sampled by ``ntx_reset_sync``, two plain flip-flops on the
+mux output that are kept off the scan chains. Its output resets the control
+registers synchronously, and the reset reaches them at the third rising edge
+after ``rst_core_n`` falls. Datapath registers (FIFO words, write registers,
+flit registers) and the SRAMs have no reset. The cycle-exact behaviour at the
+pins is given in "Mynah-NTX interface", section "Reset".
+
+The block has one reset for its one functional clock. The test clock has no
+reset. Because a shift leaves every register with arbitrary contents, you
+must reset the block after ``scan_mode`` returns to 0 and before any
+functional use.
+
+A reset forgets every slot and every credit. The cores' store ports, the
+mesh stop and the configuration sender must therefore be reset with the NTX
+and leave reset no later than it does. "Integration notes" says how.
+
+Clock gates
+~~~~~~~~~~~
+
+Register groups with one enable (FIFO entries, write registers, flit
+registers, configuration registers) are clocked through ``ntx_clock_gate``, a
+wrapper of one ICGx1 cell with SE tied to ``scan_en``. The enable of every
+gate in front of reset registers includes the synchronized reset. Without
+it, a register whose enable is low during reset would keep its old state,
+for example a slot that stays COMMITTED while its queue is cleared.
+
+SRAM clocks
+~~~~~~~~~~~
+
+``ntx_sram`` gates each SRAM's ``rclk`` on its read enable and ``wclk`` on
+its write enable. The kit's Liberty charges 1.345 pJ on each rising and each
+falling edge of both clock pins, which is 1.345 pJ x 2 x 2 x 1.1 GHz = 5.9 mW
+a macro when the clocks run free. At the sustained rate each bank is read and
+written in a quarter of the cycles, so the gated clocks cost about 1.5 mW a
+macro, which is what the IR budget assumes.
+
+Scan
+~~~~
+
+After the floorplan, every flip-flop except the two synchronizer flip-flops is
+replaced by SDFHx1. This scan flip-flop has only an inverted output, and data
+passes a chain inverted once for each flip-flop. After a first global
+placement the flip-flops are stitched into 16 balanced chains by location,
+from ``scan_in[i]`` to ``scan_out[i]``. With about 11,500 flip-flops a chain
+holds about 720, and a full load takes about 7.2 us at 100 MHz. ``scan_en``
+gets its own buffer tree, because it drives every scan flip-flop and clock
+gate. No chain ends on a synchronizer stage.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is set for 44% utilization of rev A, counting standard cells,
+taps and macros over the core area, at a fixed aspect ratio of 5:1. With W =
+5H::
+
+    W x H = (A_cells + A_taps + A_macros) / 0.44
+    H     = sqrt((A_cells + A_taps + A_macros) / (5 x 0.44))
+    W     = 5 x H
+
+H is rounded to whole rows of 0.27 um and W to whole sites of 0.054 um.
+
+.. list-table:: Outline inputs
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Term
+     - Value
+     - Basis
+   * - A_macros
+     - 3,745 um2
+     - 16 x 8.36 x 28 um, exact
+   * - A_cells
+     - about 8,500 um2
+     - estimate, to be replaced by the first placement with scan
+       flip-flops (11,500 SDFHx1 at 0.365 um2 and about 43,500 other cells
+       at about 0.1 um2)
+   * - A_taps
+     - about 250 um2
+     - estimate, to be replaced by the first placement (TAPCELL at
+       0.029 um2 every 25 um in every row, and at the macro edges)
+
+With these estimates the three areas add up to about 12,500 um2, so the core
+is about 28,400 um2, H about 75.4 um and W about 377 um. The first floorplan
+takes 376 x 75 um, which leaves 0.44 x 28,200 - 3,745 = 8,660 um2 for cells
+and taps, or 0.157 um2 for each of 55,000 placed cells. The figures below use
+376 x 75 um until the first placement. The outline is frozen at RTL freeze
+from the measured rev A area and does not change for rev B.
+
+Macro band
+~~~~~~~~~~
+
+The 16 SRAMs stand in one row across the strip, 28 um tall, in 8 pairs.
+Within a pair the two macros face a common channel, the west one mirrored
+(MY) so that its pins face east and the east one unrotated (R0) so that its
+pins face west. Pairs stand back to back, and the two end macros are flush
+with the core's west and east edges. Bank b is the b-th macro from the west,
+so pair p holds banks 2p and 2p + 1. The channel width follows from the
+outline::
+
+    channel = (W - 16 x 8.36) / 8 = (376 - 133.8) / 8 = 30.3 um
+
+Each channel holds the arbiters, write muxes and write registers of its two
+banks, beside the pins that they drive.
+
+Bands
+~~~~~
+
+.. list-table:: Bands, north to south
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Band
+     - Contents
+   * - North
+     - 16 ports and trackers, core c in the c-th sixteenth from the west,
+       under its own pins
+   * - Macro
+     - SRAM pairs with the bank logic in their channels
+   * - South
+     - gather bus along the whole strip, egress in the centre,
+       configuration east of it, clock mux and reset synchronizer beside the
+       clock pins, scan ports west of the egress
+
+The north band holds about four fifths of the standard cells outside the
+channels, so the macro band lies nearer the south edge. Its exact height is
+set from the first placement.
+
+Pins
+~~~~
+
+All signal pins are on M5 on the two long edges. The short edges have none.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Signals
+     - Pins
+     - Pitch on M5
+   * - North
+     - ``core_*`` of cores 0 to 15, west to east, 78 each (valid 1, op 2,
+       slot 3, word 3, data 64, credit 1, free valid 1, free slot 3)
+     - 1,248
+     - 376 / 1,248 = 0.30 um, about one pin per six tracks of 0.048 um
+   * - South
+     - ``mesh_*`` 290 around the centre, ``cfg_*`` 34 east of them,
+       ``clk_core`` and ``rst_core_n`` near the centre, ``clk_scan``,
+       ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` 35 to the
+       west
+     - 361
+     - 0.288 um (six tracks) in the egress group, wider elsewhere
+   * - West, east
+     - none
+     - 0
+     -
+
+Each core's 78 pins fit in its 23.5 um sixteenth at six tracks (22.5 um).
+
+Layers
+~~~~~~
+
+.. list-table:: Layer use
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1
+     - vertical
+     - inside cells, followpins (horizontal rails)
+   * - M2, M4, M6
+     - horizontal
+     - signals
+   * - M3, M5, M7
+     - vertical
+     - signals, pins on M5
+   * - M8
+     - horizontal
+     - power straps
+   * - M9
+     - vertical
+     - power straps, supply pins
+
+Routing capacity
+----------------
+
+Both crossbars run east-west along the strip, so the critical figure is the
+number of wires that cross a north-south cut against the horizontal tracks
+there.
+
+Each port drives its 64 data bits and its 6-bit row along the whole strip,
+because the banks it writes lie at both ends. Every cut therefore carries
+16 x 70 = 1,120 write crossbar wires, about 1,140 with their controls. The
+gather is one 256-bit bus into which each bank steers its read lane, so every
+cut carries 256 gather wires. Requests and grants are point to point, and a
+cut between the i-th and (i+1)-th sixteenth carries 2i(16 - i) of each,
+which is 128 at the centre. With the commit queue heads and the read control,
+which run from every core to the centred scheduler and back, the centre cut
+carries about 350 request, grant, commit and address wires.
+
+.. list-table:: Horizontal tracks at a cut through a macro (75 um core)
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks
+     - Usable at the cut
+   * - M6
+     - 0.064 um
+     - 1,171
+     - 1,171
+   * - M4
+     - 0.048 um
+     - 1,562
+     - 979 (outside the 28 um macro band)
+   * - M2
+     - 0.036 um
+     - 2,083
+     - a small part, outside the band, between cell pin access
+
+The worst cut carries about 1,140 + 256 + 350 = 1,746 wires. That is 81% of
+the 2,150 tracks of M4 and M6, and about 77% if a tenth of M2 outside the
+band (130 tracks) takes long wires. By this count the worst cut lies at the
+centre, where banks 7 and 8 stand back to back and M4 is blocked across the
+band. The power grid's via stacks take a few more tracks along each M9
+strap. These figures are estimates. The congestion is judged at global route
+of the first placement, before any other tuning, and the flow reports the
+worst cut that global route finds rather than the centre line.
+
+Power grid
+----------
+
+The standard cells are fed by M1 followpins along the rows. Straps run on M8
+(horizontal) and M9 (vertical), and via stacks join the M9 straps to the M1
+rails where they cross. Each SRAM has its supply pins on M4, as horizontal
+rails across the macro, and a macro grid joins them to the M8 straps through
+via stacks. The M9 straps are the block's supply pins for both VDD and VSS.
+Signals do not use M8 or M9.
+
+The static IR drop may be at most 3% of the supply on each rail. Sign-off
+assumes 1.5 mW for each SRAM on top of its Liberty power (which is about
+1.5 mW at the sustained rate with gated clocks), so 16 macros count as about
+48 mW. This is conservative by about a factor of two.
+
+Mynah-NTX sits in the chip's hierarchy, and the drop from the bumps to the
+block's M9 straps adds to the block's own drop. The 3% is therefore divided
+between the two levels.
+
+.. list-table:: IR drop budget per rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V (typical corner)
+   * - Block, from its M9 straps to the cells
+     - 1%
+     - 7 mV
+   * - Chip grid, from the bumps to the block's M9 straps
+     - 2%
+     - 14 mV
+   * - Total
+     - 3%
+     - 21 mV
+
+The block's sign-off, which feeds each rail over its M9 pins, must show at
+most 1% on each rail, so its configuration tightens the IR limit to 1%.
+
+Timing budgets
+--------------
+
+Corners and margins
+~~~~~~~~~~~~~~~~~~~
+
+The period is 909 ps at SS (0.63 V, 100 C). Setup uncertainty is 27 ps and
+hold uncertainty 8 ps. Cells and nets carry a derate of 5% early and late.
+The SRAM has a typical view only, so its arcs carry 10% instead, which makes
+the read 218 ps become 240 ps and the setup and hold times 50 ps become
+55 ps. Setup and hold must be met at SS with these margins, and hold also at
+FF. Figures that rest on the SRAM's typical view are estimates.
+
+A register-to-register path has::
+
+    (909 - 27 uncertainty - 33 setup - 15 clock OCV) / 1.05 = 794 ps
+
+The 33 ps is the setup time of SDFHx1 in RVT at SS (LVT needs less). The
+15 ps is the 5% derate on both sides of about 150 ps of clock tree below the
+last common buffer (estimate).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. The budgets
+outside the block are 40% of the period for the core ports and their credits,
+45% for the mesh port and 50% for the configuration port.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Pin to register (inputs)
+     - Register to pin (outputs)
+   * - ``core_*``
+     - 364 ps
+     - 545 ps
+     - 448 ps
+     - 479 ps
+   * - ``mesh_*``
+     - 409 ps
+     - 500 ps
+     - 405 ps
+     - 436 ps
+   * - ``cfg_*``
+     - 455 ps
+     - 454 ps
+     - 361 ps
+     - 392 ps
+
+The last two columns take off uncertainty, setup and clock OCV as above
+(inputs) or uncertainty and clock OCV (outputs), and divide by 1.05. They
+are ample for a buffer and a few microns of wire, but none of the block's
+inner paths fits in them. Every input is therefore captured in a flip-flop at
+its pin and every output is driven from one.
+
+Path budgets
+~~~~~~~~~~~~
+
+.. list-table:: Main paths at SS (estimates)
+   :header-rows: 1
+   :widths: 44 18 12 13 13
+
+   * - Path
+     - Contents
+     - Estimate
+     - Allowed
+     - Margin
+   * - FIFO head to bank write register across the strip
+     - 380 um, 16-way arbiter, select buffer, 16:1 mux
+     - 680 ps (LVT)
+     - 794 ps
+     - 114 ps
+   * - Scheduler register to SRAM read pins
+     - 190 um, decode, 55 ps setup, 60 ps early clock
+     - 690 ps
+     - 794 ps
+     - 104 ps
+   * - SRAM read to flit register
+     - 240 ps read, 190 um, gather bus
+     - 575 ps
+     - 794 ps
+     - 219 ps
+   * - Commit queue head to egress scheduler
+     - 240 um, 17-way arbiter
+     - 690 ps
+     - 794 ps
+     - 104 ps
+   * - Reset synchronizer to about 3,000 control registers
+     - buffer tree across the strip
+     - one cycle
+     - 794 ps
+     -
+
+The crossbar path sets the threshold voltage. In RVT it is 93 ps clock to
+output, 216 ps for 380 um of repeated wire on M6, 270 ps for the arbiter,
+60 ps for the select buffer and 160 ps for the mux, which is 799 ps against
+794 ps, and 864 ps where the wire runs on M4. If it still fails in LVT at
+placement, the requests are registered beside each bank and the data follow
+one cycle later. That adds a cycle to the latency, which then meets the limit
+of 9 with no margin.
+
+Hold into the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM has 78 timed inputs (64 data, two 6-bit addresses and two
+enables), 1,248 in all, and each needs 55 ps of hold. The SRAM clock gates
+are tapped from the tree so that the gated clocks reach the SRAM pins about
+60 ps before the registers' clock. A launching register then only needs its
+data to arrive 55 + 8 - 60 = 3 ps after its own clock edge, which its
+clock-to-output always covers. This costs 60 ps of setup on paths into the
+SRAMs, which the scheduler path above includes, and gives 60 ps to the read
+path. Without it each input would need a chain of about five delay buffers,
+some 6,000 in all (estimate).
+
+Threshold voltage policy
+------------------------
+
+LVT is the main threshold, because the crossbar cycle fails in RVT. RVT is
+used on paths with slack, and SLVT only where a path still fails. SLVT may
+make up at most 28% of the placed standard cells (taps, fill and decap not
+counted) in both revisions. The flip-flops and the clock tree use the main
+threshold.
+
+Rev B
+-----
+
+Rev B adds CRC-32C (Castagnoli) over each message's words 0 to length - 1 into
+the tail flit's sideband, which rev A drives with zero. The polynomial, bit
+order and initial and final values are given in "Mynah-NTX interface", section
+"Flits". The partial CRC of the head's words is computed as the head moves
+from the flit register to the output register, and finished as the tail makes
+the same step. The latency therefore stays 8 cycles. Note that the zero words
+beyond the length must not enter the CRC, so each step depends on the message
+length. ``ID`` reads 0x4E545842.
+
+Rev B adds about 4,000 XOR cells beside the egress, about 8% more logic,
+which brings it near 54,000 placed cells by the requirements' count. Scaling
+the whole 44% by 54,000 / 50,000 gives 47.5%, the planned near 48%. Because
+the macros and taps do not grow, the cells alone add less, so 48% is an
+upper planning figure. The first rev B placement gives the real one.
+
+Rev B is an RTL patch applied to a copy of the rev A sources. Its flow starts
+from rev A's floorplan with the outline, pins, macros and power grid
+unchanged, and places and routes the standard cells again. Its abstract must
+match rev A's outline and pins exactly.
+
+Verification plan
+-----------------
+
+The self-checking testbench is written from "Mynah-NTX interface" alone,
+independently of the RTL, with a transaction-level reference model. Each run
+below is one entry of the bench, with a fixed seed, and prints its progress
+and ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - all 16 ports send eight-word messages with random word order at mesh
+       loop 5 and 12 credits. The run prints ``FIGURE cycles_per_message``
+       (at most 2.0) and gives the activity for power.
+   * - ``+test=latency``
+     - commits after stored words and right behind a back-to-back
+       eight-word burst. The run prints the larger latency as
+       ``FIGURE uncontended_commit_latency_cycles`` (at most 8, limit 9).
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - legal random traffic with words out of order, early commits and
+       squashes, with every flit, the order per core, the owed returns,
+       the credits and the final drain checked
+   * - ``+test=errors``
+     - every error case, the error counts, the credits, dropped writes that
+       leave sent data unchanged, and the duplicate commit with its
+       recovery by squash
+   * - ``+test=config``
+     - every register, unknown address, reserved opcode, ``cfg_ready``, the
+       response format and its order against core messages
+   * - ``+test=reset``
+     - reset in mid-traffic with filling and committed slots, with the
+       bench's cores, mesh stop and configuration sender reset too, reset
+       inside a configuration packet, the outputs during reset and an
+       access in the first cycle after it
+   * - ``+test=credits``
+     - one flit a cycle with loop 5 and 12 credits, and the rate with loop
+       6
+   * - ``+test=free``
+     - two slots of one core freed in one cycle, and a squash racing a
+       departing message with its two returns
+   * - ``+test=starve``
+     - two ports rewriting one bank every second cycle against a third,
+       whose write must be stored and whose commit must leave
+
+The other checks are these:
+
+* Two Murphi models, run by ``make model`` outside CI, check the slot
+  protocol's messages (``ntx_messages``) and the port, tracker and egress
+  pipeline cycle by cycle (``ntx_pipeline``) for ownership, data, order,
+  return counts and deadlock, and the pipeline model also for bounded wait
+  at a bank. Their sizes, what they leave out and what they found are
+  described with the models.
+* Mutants and line and branch coverage are judged by sign-off on the runs
+  above, mutants from the first landing whose testbench passes and coverage
+  from RTL freeze on.
+* Every run is repeated on the synthesized and the final netlist by
+  sign-off's gate-level simulation.
+* A short four-state simulation checks that no control output is unknown
+  after reset.
+* A scan shift simulation shifts a pattern through each of the 16 chains of
+  the placed netlist and checks it at ``scan_out``, inverted once for each
+  flip-flop of the chain.
+* The equivalence checker proves the last netlist of the CI flow (placed,
+  with scan) equal to the RTL, with ``scan_en`` held at 0, and sign-off
+  repeats this on the final netlist.
+
+Each check that the project writes is shown to fail once on a bad input
+before it is relied on.
+
+Sign-off
+--------
+
+The installed ``signoff`` command is the sign-off. Its configurations are
+``signoff/mynah_ntx.toml`` for rev A and ``signoff/mynah_ntx_revb.toml`` for
+rev B. Both include ``signoff/mynah_ntx.limits.toml``, which holds the
+specification's limits and goals and is locked. The rev B configuration adds
+a frozen table that compares its outline and pins with rev A's layout. What
+is not met yet is listed with its figure in ``signoff/pending``.
+
+CI runs ``signoff run signoff/mynah_ntx.toml --only lock,design,bench``, the
+flow through global placement, the equivalence check of that flow's netlist,
+``signoff run --early`` on the placed DEF, and the floorplan check. ``make
+signoff`` rebuilds both revisions from a clean checkout to GDS and runs the
+command and the project's own checks. The design is signed off when one such
+run gives ``SIGNOFF PASS`` for both revisions and the project's own checks
+pass.
+
+.. list-table:: Targets and where they are checked
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Setup and hold at SS, hold at FF, extracted, 5% OCV
+     - no negative slack
+     - sign-off timing
+   * - Port budgets
+     - 364, 409, 455 ps
+     - sign-off timing
+   * - Cycles per message, sustained
+     - at most 2.0
+     - sign-off goal on ``+test=workload``
+   * - Uncontended commit latency
+     - at most 9 cycles
+     - sign-off goal on ``+test=latency``
+   * - Static IR drop per rail
+     - 3%, block share 1%
+     - sign-off power and IR drop
+   * - Signal layers
+     - M7 at most
+     - sign-off routing
+   * - Rev B outline and pins equal to rev A
+     - exact
+     - sign-off frozen check of rev B
+   * - SLVT share of placed cells
+     - at most 28%
+     - threshold voltage census script
+   * - Utilization, aspect ratio, pin sides, macro orientation, keep-outs,
+       chains, routing layers
+     - 44% (rev A), 5:1, as in "Floorplan"
+     - floorplan check script, in CI
+   * - Scan chains shift
+     - every chain
+     - scan shift simulation
+   * - Control outputs after reset
+     - never unknown
+     - four-state simulation
