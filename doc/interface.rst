@@ -69,11 +69,11 @@ A core writes a message of one to eight 64-bit words into one of its
 which the NTX does not interpret. Each store (write, commit or squash) is one
 cycle with ``core_valid`` high, and uses one credit.
 
-The core holds a credit counter, which is ``PORT_CREDITS`` after reset. It
-may present a store only while the counter is above zero. The NTX returns one
-credit with each one-cycle pulse on ``core_credit``. After a reset the NTX
-returns ``PORT_CREDITS`` credits, one a cycle, before any other credit. The
-NTX never returns more credits than the core has used. A store presented
+The core holds a credit counter, which is zero in reset. It may present a
+store only while the counter is above zero. The NTX returns one credit with
+each one-cycle pulse on ``core_credit``. After a reset it first returns
+``PORT_CREDITS`` credits, one a cycle, which fill the counter. After that it
+never returns more credits than the core has used. A store presented
 without a credit is a protocol violation and its outcome is undefined.
 
 ======  ===================================================================

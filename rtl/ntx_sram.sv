@@ -1,0 +1,44 @@
+// Message buffer bank memory
+
+module ntx_sram (
+  input  logic        clock,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic read_clock;
+  logic write_clock;
+
+  // Gate both macro clocks, because the macro draws energy on every clock edge
+  ntx_clock_gate read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  ntx_clock_gate write_gate (
+    .clock       (clock),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  fakeregfile_64x64 macro (
+    .rclk      (read_clock),
+    .wclk      (write_clock),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
