@@ -193,7 +193,8 @@ returned as usual, and each adds one to the core's error count
 * any store to a slot at or above ``SLOTS_PER_CORE``;
 * the writes, commits and squashes marked as errors in `Slot states`_.
 
-A dropped squash still owes its return.
+A dropped squash still owes its return, except a squash of a slot at or
+above ``SLOTS_PER_CORE``, which has no slot to return.
 
 Mesh port
 ---------
@@ -245,9 +246,9 @@ cycle P sends its flits in cycles P + 4 and P + 5. The head flit's credit is
 therefore away for L + 6 cycles and the tail's for L + 7. One flit a cycle
 needs ``MESH_CREDITS`` of at least L + 7. With ``MESH_CREDITS`` = 12 the NTX
 runs at full rate for L up to 5, which is the mesh stop's loop. With L = 6
-each message keeps credits for 25 credit-cycles, so the 12 credits allow at
-most 24 flits in 25 cycles in the long run, and a message takes more than two
-cycles on average.
+a pick must wait 13 cycles for the credits of the pick six before it, so the
+NTX sends at most 12 flits in any 13 consecutive cycles, 2.17 cycles a
+message.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -310,8 +311,8 @@ Address       Name                 Access  Meaning
                                            a write sets it to the data's [15:0]
 ============  ===================  ======  ===================================================
 
-Any other address is unknown. ``MSG_COUNT`` counts a message in the cycle its
-head flit leaves. Where a count changes in the cycle that a write sets it,
+Any other address is unknown. The counters are zero after reset.
+``MSG_COUNT`` counts a message in the cycle its head flit leaves. Where a count changes in the cycle that a write sets it,
 the write wins.
 
 Reset
