@@ -1,0 +1,454 @@
+# Floorplan and scan check
+
+set check_dir [file dirname [file normalize [info script]]]
+source [file join $check_dir .. flow settings.tcl]
+
+# targets of the specification
+set utilization_target 44.0
+set utilization_tolerance 3.0
+set aspect_target 5.0
+set least_halo {2.0 1.0}
+set channel_range {24.0 36.0}
+set least_signal_layer M2
+set most_signal_layer M7
+set supply_layers {M1 M2 M5 M8 M9}
+
+# count and print one result
+set passed 0
+set failed 0
+proc check {name condition {detail ""}} {
+    if {[uplevel 1 [list expr $condition]]} {
+        incr ::passed
+        puts "PASS $name $detail"
+    } else {
+        incr ::failed
+        puts "FAIL $name $detail"
+    }
+}
+
+# read the placed design
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+# convert database units to microns
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+puts "Checking [file tail $::env(CHECK_DEF)]"
+
+# flow settings
+check "settings: utilization target" {abs(100 * $target_utilization - $utilization_target) < 0.01} $target_utilization
+check "settings: aspect ratio" {$aspect_ratio == $aspect_target} $aspect_ratio
+check "settings: macro halo" {[lindex $macro_halo 0] >= [lindex $least_halo 0] && [lindex $macro_halo 1] >= [lindex $least_halo 1]} $macro_halo
+check "settings: signal layers" {$signal_layers eq [list $least_signal_layer $most_signal_layer]} $signal_layers
+set clock_low [[$tech findLayer [lindex $clock_layers 0]] getRoutingLevel]
+set clock_high [[$tech findLayer [lindex $clock_layers 1]] getRoutingLevel]
+check "settings: clock layers" {$clock_low >= [[$tech findLayer $least_signal_layer] getRoutingLevel] && \
+    $clock_high <= [[$tech findLayer $most_signal_layer] getRoutingLevel]} $clock_layers
+check "settings: pin layer" {$pin_layer eq "M5"} $pin_layer
+check "settings: supply pin layer" {$supply_pin_layer eq "M9"} $supply_pin_layer
+check "settings: chain count" {$scan_chain_count == 16} $scan_chain_count
+
+# outline and utilization
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+check "outline: 5:1" {abs($core_width / $core_height - $aspect_target) < 0.05} [format "%.3f x %.3f um" $core_width $core_height]
+set used 0.0
+set macros {}
+set scan_flops {}
+set other_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[string match $scan_flop_pattern [$master getName]]} {
+        lappend scan_flops $inst
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend other_registers $inst
+    }
+}
+set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
+check "utilization" {abs($utilization - $utilization_target) <= $utilization_tolerance} [format "%.1f %%" $utilization]
+
+# macro row: count, bank order, orientation, pairs, flush ends, grid, keep-outs
+check "macros: count" {[llength $macros] == $bank_count} [llength $macros]
+set by_x [lsort -integer -index 1 [lmap inst $macros {list $inst [[$inst getBBox] xMin]}]]
+set numbers [lmap pair $by_x {regexp -all -inline {\d+} [[lindex $pair 0] getName]}]
+set bank_order_ok 0
+for {set position 0} {$position < [llength [lindex $numbers 0]]} {incr position} {
+    set order [lmap list $numbers {lindex $list $position}]
+    set expected {}
+    for {set bank 0} {$bank < $bank_count} {incr bank} {
+        lappend expected $bank
+    }
+    if {$order eq $expected} {
+        set bank_order_ok 1
+    }
+}
+check "macros: bank b is the b-th from the west" {$bank_order_ok}
+set ys [lsort -unique [lmap pair $by_x {[[lindex $pair 0] getBBox] yMin}]]
+check "macros: one row" {[llength $ys] == 1} [lmap y $ys {um $y}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+check "macros: row-aligned" {[llength $ys] == 1 && ([lindex $ys 0] - [$core yMin]) % $row_height == 0}
+set index 0
+set orientation_faults {}
+set status_faults {}
+set inside_faults {}
+foreach pair $by_x {
+    set inst [lindex $pair 0]
+    set expected [expr {$index % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $expected} {
+        lappend orientation_faults "[$inst getName]:[$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend status_faults [$inst getName]
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend inside_faults [$inst getName]
+    }
+    incr index
+}
+check "macros: even banks MY, odd banks R0" {[llength $orientation_faults] == 0} [join $orientation_faults]
+check "macros: fixed" {[llength $status_faults] == 0} [join $status_faults]
+check "macros: inside the core" {[llength $inside_faults] == 0} [join $inside_faults]
+set boxes [lmap pair $by_x {[lindex $pair 0] getBBox}]
+check "macros: west end flush" {[[lindex $boxes 0] xMin] == [$core xMin]}
+check "macros: east end flush" {[[lindex $boxes end] xMax] == [$core xMax]}
+set channels {}
+set back_faults {}
+set overlap_faults {}
+for {set index 0} {$index + 1 < [llength $boxes]} {incr index} {
+    set gap [expr {[[lindex $boxes $index+1] xMin] - [[lindex $boxes $index] xMax]}]
+    if {$gap < 0} {
+        lappend overlap_faults $index
+    }
+    if {$index % 2 == 0} {
+        lappend channels [um $gap]
+    } elseif {$gap != 0} {
+        lappend back_faults "[expr {$index}]-[expr {$index + 1}]:[um $gap]"
+    }
+}
+check "macros: no overlap" {[llength $overlap_faults] == 0} [join $overlap_faults]
+check "macros: pairs back to back" {[llength $back_faults] == 0} [join $back_faults]
+set narrow [lmap width $channels {expr {$width < [lindex $channel_range 0] || $width > [lindex $channel_range 1] ? $width : [continue]}}]
+check "macros: channel widths" {[llength $channels] == $bank_count / 2 && [llength $narrow] == 0} \
+    [format "%.2f to %.2f um" [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+set grid [$tech getManufacturingGrid]
+set grid_faults [lmap box $boxes {expr {[$box xMin] % $grid || [$box yMin] % $grid ? [$box xMin] : [continue]}}]
+check "macros: on the manufacturing grid" {[llength $grid_faults] == 0}
+
+# Keep-outs: no cell but taps and end caps inside a macro's halo.
+lassign $macro_halo halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set box [$inst getBBox]
+    foreach macro $boxes {
+        if {[$box xMax] > [$macro xMin] - $halo_x && [$box xMin] < [$macro xMax] + $halo_x && \
+            [$box yMax] > [$macro yMin] - $halo_y && [$box yMin] < [$macro yMax] + $halo_y} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+check "keep-outs: no cell in a macro halo" {[llength $intruders] == 0} "[llength $intruders] [lrange $intruders 0 4]"
+
+# Taps: every cell lies within the kit's reach of a tap along both of its wells, counting taps in its own
+# row and in the row that shares the well, within the same stretch of row between macros.
+set tap_reach [expr {30 * $dbu}]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set taps_by_row {}
+set stretches {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend stretches [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        dict lappend taps_by_row [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+dict for {y xs} $taps_by_row {
+    dict set taps_by_row $y [lsort -integer $xs]
+}
+proc nearest_tap {y x from to} {
+    if {![dict exists $::taps_by_row $y]} {
+        return -1
+    }
+    set xs [dict get $::taps_by_row $y]
+    set index [lsearch -integer -sorted -bisect $xs $x]
+    set best -1
+    foreach candidate [list [lindex $xs $index] [lindex $xs [expr {$index + 1}]]] {
+        if {$candidate eq "" || $candidate < $from || $candidate > $to} continue
+        set distance [expr {abs($candidate - $x)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+set far_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set stretch ""
+    foreach candidate [expr {[dict exists $stretches $y] ? [dict get $stretches $y] : {}}] {
+        if {$x >= [lindex $candidate 0] && $x <= [lindex $candidate 1]} {
+            set stretch $candidate
+        }
+    }
+    if {$stretch eq ""} {
+        lappend far_cells [$inst getName]
+        continue
+    }
+    foreach neighbour [list [expr {$y - $row_step}] [expr {$y + $row_step}]] {
+        set distances {}
+        foreach row [list $y $neighbour] {
+            set distance [nearest_tap $row $x {*}$stretch]
+            if {$distance >= 0} {
+                lappend distances $distance
+            }
+        }
+        if {[llength $distances] == 0 || [tcl::mathfunc::min {*}$distances] > $tap_reach} {
+            lappend far_cells [$inst getName]
+            break
+        }
+    }
+}
+check "taps: every cell within 30 um of a tap along both wells" {[llength $far_cells] == 0} "[llength $far_cells] [lrange $far_cells 0 2]"
+
+# pins: layer, edges, core order and south groups
+set widths {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+        dict incr widths $bus
+    }
+}
+set sixteenth [expr {[$core dx] / double($core_count)}]
+set layer_faults {}
+set edge_faults {}
+set order_faults {}
+set groups {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set edge other
+    set x 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $pin_layer} {
+                lappend layer_faults $name
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            if {[$box yMax] == [$die yMax]} {
+                set edge north
+            } elseif {[$box yMin] == [$die yMin]} {
+                set edge south
+            }
+        }
+    }
+    if {[string match core_* $name]} {
+        if {$edge ne "north"} {
+            lappend edge_faults $name
+        }
+        regexp {^(.*)\[(\d+)\]$} $name -> bus bit
+        set core_index [expr {$bit / ([dict get $widths $bus] / $core_count)}]
+        set from [expr {[$core xMin] + $core_index * $sixteenth}]
+        if {$x < $from || $x > $from + $sixteenth} {
+            lappend order_faults $name
+        }
+        continue
+    }
+    if {$edge ne "south"} {
+        lappend edge_faults $name
+        continue
+    }
+    switch -glob $name {
+        clk_* - rst_* - scan_mode { set group clock }
+        scan_* { set group test }
+        mesh_* { set group egress }
+        cfg_* { set group configuration }
+        default { set group unknown }
+    }
+    dict lappend groups $group $x
+}
+check "pins: all on $pin_layer" {[llength $layer_faults] == 0} [lrange $layer_faults 0 4]
+check "pins: core ports north, all others south, none on the short edges" {[llength $edge_faults] == 0} [lrange $edge_faults 0 4]
+check "pins: core c in the c-th sixteenth" {[llength $order_faults] == 0} [lrange $order_faults 0 4]
+check "pins: every south port in a group" {![dict exists $groups unknown]}
+proc span {group} {
+    set xs [dict get $::groups $group]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+check "pins: test west of egress" {[lindex [span test] 1] < [lindex [span egress] 0]}
+check "pins: configuration east of egress" {[lindex [span configuration] 0] > [lindex [span egress] 1]}
+set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+check "pins: clock and reset at the centre" {abs([lindex [span clock] 0] - $centre) < $sixteenth && \
+    abs([lindex [span clock] 1] - $centre) < $sixteenth}
+
+# Supplies: straps and block pins only on the grid's layers, and the block's supply pins on M9. Shapes
+# under 2 um are the pads of via stacks and count as vias.
+set least_strap [expr {2 * $dbu}]
+set shape_faults {}
+set supply_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || max([$box getDX], [$box getDY]) < $least_strap} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $supply_layers} {
+                lappend shape_faults "[$net getName]:$layer"
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend supply_pins [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+check "grid: supply shapes on [join $supply_layers {, }]" {[llength $shape_faults] == 0} [lrange [lsort -unique $shape_faults] 0 4]
+check "grid: supply pins on $supply_pin_layer" {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq $supply_pin_layer} \
+    [lsort -unique $supply_pins]
+
+# no signal wire or pin outside the signal layers
+set low [[$tech findLayer $least_signal_layer] getRoutingLevel]
+set high [[$tech findLayer $most_signal_layer] getRoutingLevel]
+set wire_faults {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {[$layer getType] eq "ROUTING" && ([$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high)} {
+            lappend wire_faults [$net getName]
+        }
+    }
+}
+check "routing: signal wires on $least_signal_layer to $most_signal_layer" {[llength $wire_faults] == 0} [lrange $wire_faults 0 4]
+
+# Repair puts buffers and inverter pairs on chain and enable nets, so the traces below pass through them.
+proc repeater_kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {[string match INV* $name] || [string match CKINV* $name]} {
+        return inverter
+    }
+    if {[string match BUF* $name] || [string match HB* $name]} {
+        return buffer
+    }
+    return ""
+}
+
+# list the scan inputs and ports that a net reaches through repeaters
+proc reached_from {net} {
+    set scan_inputs {}
+    set ports {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend scan_inputs $inst
+            } elseif {[repeater_kind $inst] ne ""} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    list $scan_inputs $ports
+}
+
+# Chains: follow each from scan_in through SI and QN to scan_out.
+set on_chain {}
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+        lappend chain_faults "$chain:input"
+        continue
+    }
+    set net [$in_port getNet]
+    set length 0
+    while {1} {
+        lassign [reached_from $net] next ports
+        if {[llength $next] == 0} {
+            if {"scan_out\[$chain\]" ni $ports} {
+                lappend chain_faults "$chain:open"
+            }
+            break
+        }
+        if {[llength $next] > 1} {
+            lappend chain_faults "$chain:fork"
+            break
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $on_chain $inst]} {
+            lappend chain_faults "$chain:loop"
+            break
+        }
+        dict set on_chain $inst $chain
+        incr length
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend chain_faults "$chain:open"
+            break
+        }
+    }
+    lappend lengths $length
+}
+check "chains: each runs from scan_in to scan_out" {[llength $chain_faults] == 0} [lrange $chain_faults 0 4]
+set missing [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+check "chains: every scan flop on a chain" {[llength $scan_flops] > 0 && [llength $missing] == 0} "[llength $scan_flops] flops, [llength $missing] off"
+check "chains: balanced" {[llength $lengths] == $scan_chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
+    "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+check "chains: only the two synchronizer flops stay plain" {[llength $other_registers] == 2} [lmap inst $other_registers {$inst getName}]
+
+# Every SE pin must hang on scan_en through repeaters, with an even count of inversions.
+set reached {}
+set pending [list [[$block findBTerm scan_en] getNet] 0]
+while {[llength $pending]} {
+    set pending [lassign $pending net inverted]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set kind [repeater_kind $inst]
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            dict set reached $inst $inverted
+        } elseif {$kind ne ""} {
+            lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "inverter")}]
+        }
+    }
+}
+set enable_faults [lmap inst $scan_flops {expr {[dict exists $reached $inst] && ![dict get $reached $inst] ? [continue] : [$inst getName]}}]
+check "chains: every scan flop shifts on scan_en" {[llength $enable_faults] == 0} [lrange $enable_faults 0 4]
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}
