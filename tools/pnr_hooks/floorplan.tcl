@@ -1,0 +1,3 @@
+# Floorplan checks for the run record
+
+check_run power_grid
