@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty, in ps.
+Overflow is the global router's total. Area is standard-cell area without
+macros. The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s01
+     - synthesis, first RTL
+     - 64,148
+     - -84
+     - -2,512
+     - not run
+     - not run
+     - not run
+     - 9,328
+     - `s01 and s02: first synthesis <s01_first_synthesis.rst>`_
+   * - s02
+     - synthesis, registers trimmed
+     - 56,478
+     - -143
+     - -2,065
+     - not run
+     - not run
+     - not run
+     - 8,168
+     - `s01 and s02: first synthesis <s01_first_synthesis.rst>`_
+   * - p01
+     - global route, first floorplan
+     - 63,444
+     - -203 (-97.5 placed)
+     - -41,400 (-1,190 placed)
+     - not run
+     - 19,356
+     - not run
+     - 9,198
+     - `p01: first placement <p01_first_placement.rst>`_
