@@ -105,6 +105,9 @@ rules. Where it breaks one, the outcome is undefined, except as stated in
    the NTX, and no store to the slot follows it until the slot is held
    again.
 #. A core sends at most one commit for each message.
+#. A core writes each word of a message at most once, and only words below
+   the length that it commits. Otherwise a second or surplus write can drain
+   after the message has left and land in the next message of the slot.
 
 Slot states
 ~~~~~~~~~~~
@@ -152,8 +155,8 @@ slot's number on ``core_free_slot``. It owes exactly one return:
 
 A squash of a FREE slot is returned as well. Both returns owed for one slot
 are delivered, as two pulses. Returns are delivered one a cycle in each core,
-so a return can be late by up to 2 x ``SLOTS_PER_CORE`` - 1 cycles while
-others wait. Which pending return goes first is free.
+in round-robin order over the slots, so a return can be late by up to
+2 x ``SLOTS_PER_CORE`` - 1 cycles while others wait.
 
 A core that squashes slot s therefore holds it again after one return for
 the squash plus one for each of its commits of s that has not been returned.
