@@ -105,9 +105,9 @@ rules. Where it breaks one, the outcome is undefined, except as stated in
    the NTX, and no store to the slot follows it until the slot is held
    again.
 #. A core sends at most one commit for each message.
-#. A core writes each word of a message at most once, and only words below
-   the length that it commits. Otherwise a second or surplus write can drain
-   after the message has left and land in the next message of the slot.
+#. A second write of a word, and a write at or beyond the length, reach the
+   NTX before the message's commit. Otherwise such a write can drain after
+   the message has left and land in the slot's next message.
 
 Slot states
 ~~~~~~~~~~~
