@@ -166,20 +166,29 @@ module ntx_egress #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (pick_now) begin
-      schedule_core <= winner_core;
-      schedule_slot <= winner_slot;
-      schedule_last <= winner_last;
-      schedule_skew <= winner_skew;
-    end
+  // Gate the clock of the pick fields instead of holding them by a mux. The row goes to a
+  // register of its own, so that the read address net to every SRAM drives nothing else.
+  logic schedule_clock;
+
+  ntx_clock_gate schedule_gate (
+    .clock       (clock),
+    .enable      (pick_now),
+    .test_enable (scan_en),
+    .gated_clock (schedule_clock)
+  );
+
+  always_ff @(posedge schedule_clock) begin
+    schedule_core <= winner_core;
+    schedule_slot <= winner_slot;
+    schedule_last <= winner_last;
+    schedule_skew <= winner_skew;
+    read_row <= {winner_core, winner_slot[2:1]};
   end
 
   // Decode the bank reads of the head or tail half
   logic reading;
 
   assign reading = schedule_valid & ~schedule_response;
-  assign read_row = {schedule_core, schedule_slot[2:1]};
 
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin

@@ -57,6 +57,25 @@ module ntx_port #(
     return (index == LAST_INDEX) ? '0 : index + 1'b1;
   endfunction
 
+  // Store fields with the bank and static error decoded
+  typedef struct packed {
+    logic [1:0] op;
+    logic [2:0] slot;
+    logic [2:0] word;
+    logic [3:0] bank;
+    logic       static_error;
+  } store_t;
+
+  function automatic store_t decode(input logic [1:0] op, input logic [2:0] slot, input logic [2:0] word);
+    store_t result;
+    result.op = op;
+    result.slot = slot;
+    result.word = word;
+    result.bank = 4'(CORE) + {slot[2:1], 2'b00} + {slot[0], 3'b000} + {1'b0, word};
+    result.static_error = (op == OP_RESERVED) || ({1'b0, slot} >= 4'(SLOTS_PER_CORE));
+    return result;
+  endfunction
+
   // Input register
   logic        pin_reset;
   logic        input_valid;
@@ -85,22 +104,13 @@ module ntx_port #(
     input_data <= core_data;
   end
 
-  // Decode bank and static errors
-  logic [3:0]  input_skew;
-  logic [3:0]  input_bank;
-  logic        input_static_error;
+  store_t input_store;
 
-  assign input_skew = 4'(CORE) + {input_slot[2:1], 2'b00} + {input_slot[0], 3'b000};
-  assign input_bank = input_skew + {1'b0, input_word};
-  assign input_static_error = (input_op == OP_RESERVED) || ({1'b0, input_slot} >= 4'(SLOTS_PER_CORE));
+  assign input_store = decode(input_op, input_slot, input_word);
 
   // Store FIFO
-  logic [1:0]  entry_op           [ENTRIES];
-  logic [2:0]  entry_slot         [ENTRIES];
-  logic [2:0]  entry_word         [ENTRIES];
-  logic [63:0] entry_data         [ENTRIES];
-  logic [3:0]  entry_bank         [ENTRIES];
-  logic        entry_static_error [ENTRIES];
+  store_t      entry_store [ENTRIES];
+  logic [63:0] entry_data  [ENTRIES];
 
   logic [ENTRIES-1:0] occupied;
   logic [ENTRIES-1:0] selected;
@@ -119,28 +129,16 @@ module ntx_port #(
       .gated_clock (entry_clock)
     );
 
-    logic [1:0]  op;
-    logic [2:0]  slot;
-    logic [2:0]  word;
+    store_t      store;
     logic [63:0] data;
-    logic [3:0]  bank;
-    logic        static_error;
 
     always_ff @(posedge entry_clock) begin
-      op <= input_op;
-      slot <= input_slot;
-      word <= input_word;
+      store <= input_store;
       data <= input_data;
-      bank <= input_bank;
-      static_error <= input_static_error;
     end
 
-    assign entry_op[entry] = op;
-    assign entry_slot[entry] = slot;
-    assign entry_word[entry] = word;
+    assign entry_store[entry] = store;
     assign entry_data[entry] = data;
-    assign entry_bank[entry] = bank;
-    assign entry_static_error[entry] = static_error;
   end
 
   // Request in flight and request awaiting its grant
@@ -151,82 +149,72 @@ module ntx_port #(
   logic [3:0] await_bank;
   index_t     await_entry;
 
-  // Next operation in port order, from the FIFO or straight from the input register
-  logic        fifo_candidate;
-  logic        bypass_candidate;
-  logic        candidate_valid;
-  logic [1:0]  candidate_op;
-  logic [3:0]  candidate_bank;
-  logic        candidate_static_error;
-  logic        candidate_at_head;
+  // Next operation in port order. It is the FIFO entry at the issue pointer when that entry
+  // waits (queued_valid), else the input register. The candidate register holds a copy of
+  // it, so that the tracker's checks start from flip-flops.
+  logic       queued_valid;
+  store_t     candidate;
+  logic       bypass_candidate;
+  logic       candidate_valid;
+  logic       candidate_at_head;
 
-  assign fifo_candidate = occupied[issue] & ~selected[issue];
-  assign bypass_candidate = ~fifo_candidate & input_valid;
-  assign candidate_valid = fifo_candidate | bypass_candidate;
-  assign candidate_at_head = fifo_candidate & (issue == head);
+  assign bypass_candidate = ~queued_valid & input_valid;
+  assign candidate_valid = queued_valid | input_valid;
+  assign candidate_at_head = queued_valid & (issue == head);
+  assign op_slot = candidate.slot;
+  assign op_word = candidate.word;
 
-  always_comb begin
-    if (fifo_candidate) begin
-      candidate_op = entry_op[issue];
-      op_slot = entry_slot[issue];
-      op_word = entry_word[issue];
-      candidate_bank = entry_bank[issue];
-      candidate_static_error = entry_static_error[issue];
-    end else begin
-      candidate_op = input_op;
-      op_slot = input_slot;
-      op_word = input_word;
-      candidate_bank = input_bank;
-      candidate_static_error = input_static_error;
-    end
-  end
-
-  // Issue decision
+  // Issue decision. The retry, which waits on the banks' grants from across the strip,
+  // comes in last. A commit or squash at the FIFO head never meets a retry, because every
+  // earlier store of the port has retired by then.
   logic retry;
   logic hazard;
+  logic write_ready;
+  logic issue_ready;
   logic take;
   logic take_request;
   logic take_resolved;
   logic take_error;
 
   assign retry = await_valid & ~granted;
-  assign hazard = (present_valid & (candidate_bank == present_bank)) | (await_valid & (candidate_bank == await_bank));
+  assign hazard = (present_valid & (candidate.bank == present_bank)) | (await_valid & (candidate.bank == await_bank));
 
   always_comb begin
-    take = 1'b0;
-    take_request = 1'b0;
-    take_error = 1'b0;
+    write_ready = 1'b0;
+    issue_ready = 1'b0;
     op_commit = 1'b0;
     op_squash = 1'b0;
-    if (!retry && candidate_valid) begin
-      if (candidate_static_error) begin
-        take = 1'b1;
-        take_error = 1'b1;
-      end else if (candidate_op == OP_WRITE) begin
-        if (!hazard) begin
-          take = 1'b1;
-          take_request = write_allowed;
-          take_error = ~write_allowed;
-        end
+    if (candidate_valid) begin
+      if (candidate.static_error) begin
+        issue_ready = 1'b1;
+      end else if (candidate.op == OP_WRITE) begin
+        write_ready = ~hazard;
+        issue_ready = ~hazard;
       end else if (candidate_at_head) begin
-        take = 1'b1;
-        op_commit = (candidate_op == OP_COMMIT);
-        op_squash = (candidate_op == OP_SQUASH);
-        take_error = op_error;
+        issue_ready = 1'b1;
+        op_commit = (candidate.op == OP_COMMIT);
+        op_squash = (candidate.op == OP_SQUASH);
       end
     end
   end
 
+  assign take = issue_ready & ~retry;
+  assign take_request = write_ready & ~retry & write_allowed;
+  assign take_error = take & ~take_request & ~(op_commit | op_squash) | op_error;
   assign take_resolved = take & ~take_request;
 
-  // Present a retry or a new write
-  logic       request_load;
-  index_t     source_entry;
-  logic [3:0] source_bank;
+  // Present a retry or a new write, with both bank decodes formed ahead of the tracker's check
+  logic [15:0] retry_banks;
+  logic [15:0] candidate_banks;
+  logic        request_load;
+  index_t      source_entry;
+  logic [3:0]  source_bank;
 
+  assign retry_banks = 16'd1 << await_bank;
+  assign candidate_banks = 16'd1 << candidate.bank;
   assign request_load = retry | take_request;
   assign source_entry = retry ? await_entry : issue;
-  assign source_bank = retry ? await_bank : candidate_bank;
+  assign source_bank = retry ? await_bank : candidate.bank;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -234,7 +222,7 @@ module ntx_port #(
       present_valid <= 1'b0;
       await_valid <= 1'b0;
     end else begin
-      request_banks <= request_load ? (16'd1 << source_bank) : 16'd0;
+      request_banks <= retry ? retry_banks : (candidate_banks & {16{take_request}});
       present_valid <= request_load;
       await_valid <= present_valid;
     end
@@ -251,15 +239,15 @@ module ntx_port #(
 
   // Read the request data from its entry, which stays until the grant returns
   assign request_data = entry_data[present_entry];
-  assign request_row = entry_slot[present_entry][2:1];
+  assign request_row = entry_store[present_entry].slot[2:1];
 
   // Mask update at the grant
   logic grant_arrived;
 
   assign grant_arrived = await_valid & granted;
   assign mask_valid = grant_arrived;
-  assign mask_slot = entry_slot[await_entry];
-  assign mask_word = entry_word[await_entry];
+  assign mask_slot = entry_store[await_entry].slot;
+  assign mask_word = entry_store[await_entry].word;
 
   // Retire in port order
   logic retire;
@@ -278,7 +266,7 @@ module ntx_port #(
       if (grant_arrived) begin
         done[await_entry] <= 1'b1;
       end
-      if (take && fifo_candidate) begin
+      if (take && queued_valid) begin
         selected[issue] <= 1'b1;
         done[issue] <= take_resolved;
       end
@@ -297,6 +285,71 @@ module ntx_port #(
         done[tail] <= take_resolved & bypass_candidate;
         tail <= next_index(tail);
       end
+    end
+  end
+
+  // Find whether an entry waits at the pointer in the next cycle, with and without a take.
+  // A retire needs no term here, because only an entry that was taken can retire.
+  index_t             issue_step;
+  logic [ENTRIES-1:0] occupied_next;
+  logic [ENTRIES-1:0] selected_held;
+  logic [ENTRIES-1:0] selected_taken;
+  logic               queued_valid_held;
+  logic               queued_valid_taken;
+
+  assign issue_step = next_index(issue);
+
+  always_comb begin
+    for (int position = 0; position < ENTRIES; position++) begin
+      occupied_next[position] = occupied[position];
+      selected_held[position] = selected[position];
+      selected_taken[position] = selected[position];
+      if (queued_valid && issue == index_t'(position)) begin
+        selected_taken[position] = 1'b1;
+      end
+      if (input_valid && tail == index_t'(position)) begin
+        occupied_next[position] = 1'b1;
+        selected_held[position] = 1'b0;
+        selected_taken[position] = bypass_candidate;
+      end
+    end
+  end
+
+  assign queued_valid_held = occupied_next[issue] & ~selected_held[issue];
+  assign queued_valid_taken = occupied_next[issue_step] & ~selected_taken[issue_step];
+
+  // Pick the next candidate with the retry last: the entry that the pointer will name, the
+  // input register when that entry is written now, or else the pins, which the input
+  // register takes at the same edge
+  store_t pin_candidate;
+  store_t held_candidate;
+  store_t taken_candidate;
+  store_t staying_candidate;
+  store_t moving_candidate;
+
+  assign pin_candidate = decode(core_op, core_slot, core_word);
+  assign held_candidate = (input_valid && tail == issue) ? input_store : candidate;
+  assign taken_candidate = (input_valid && tail == issue_step) ? input_store : entry_store[issue_step];
+  assign staying_candidate = queued_valid_held ? held_candidate : pin_candidate;
+  assign moving_candidate = queued_valid_taken ? taken_candidate : pin_candidate;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      queued_valid <= 1'b0;
+    end else if (retry || !issue_ready) begin
+      queued_valid <= queued_valid_held;
+    end else begin
+      queued_valid <= queued_valid_taken;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      candidate <= pin_candidate;
+    end else if (retry || !issue_ready) begin
+      candidate <= staying_candidate;
+    end else begin
+      candidate <= moving_candidate;
     end
   end
 

@@ -76,7 +76,16 @@ module ntx_slot_tracker #(
   end
 
   // Check the port's operation against its slot, with the flags formed from registers alone
+  // and selected by the decoded slot and word. The mask is taken before this cycle's update,
+  // so a word stored now counts for a commit a cycle later.
+  logic [SLOTS-1:0] op_slot_select;
+  logic [7:0]       op_word_select;
+
+  assign op_slot_select = SLOTS'(1) << op_slot;
+  assign op_word_select = 8'd1 << op_word;
+
   logic [SLOTS-1:0][7:0] write_ok;
+  logic [SLOTS-1:0][7:0] filled;
   logic [SLOTS-1:0]      commit_bad;
   logic [SLOTS-1:0]      squash_bad;
 
@@ -85,20 +94,26 @@ module ntx_slot_tracker #(
       for (int word = 0; word < 8; word++) begin
         write_ok[slot][word] = free[slot]
                              | (committed[slot] & ~complete[slot] & ~mask[slot][word] & (3'(word) <= last[slot]));
+        filled[slot][word] = covers(mask[slot], 3'(word));
       end
       commit_bad[slot] = ~free[slot];
       squash_bad[slot] = leaving[slot] | (committed[slot] & complete[slot]);
     end
   end
 
+  logic commit_allowed;
+  logic commit_ready;
+
   always_comb begin
     write_allowed = 1'b0;
+    commit_allowed = 1'b1;
+    commit_ready = 1'b0;
     op_error = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (op_slot == 3'(slot)) begin
-        write_allowed = write_ok[slot][op_word];
-        op_error = (op_commit & commit_bad[slot]) | (op_squash & squash_bad[slot]);
-      end
+      write_allowed = write_allowed | (op_slot_select[slot] & |(op_word_select & write_ok[slot]));
+      commit_allowed = commit_allowed & ~(op_slot_select[slot] & commit_bad[slot]);
+      commit_ready = commit_ready | (op_slot_select[slot] & |(op_word_select & filled[slot]));
+      op_error = op_error | (op_slot_select[slot] & ((op_commit & commit_bad[slot]) | (op_squash & squash_bad[slot])));
     end
   end
 
@@ -108,15 +123,17 @@ module ntx_slot_tracker #(
   pointer_t               queue_tail;
   logic [COUNT_WIDTH-1:0] queue_count;
   logic [COUNT_WIDTH-1:0] queue_count_popped;
+  logic [COUNT_WIDTH-1:0] queue_count_pushed;
 
   logic commit_taken;
   logic head_drop;
   logic pop;
 
-  assign commit_taken = op_commit & ~op_error;
+  assign commit_taken = op_commit & commit_allowed;
   assign head_drop = (queue_count != '0) & ~pick & squashed[head_slot];
   assign pop = pick | head_drop;
   assign queue_count_popped = queue_count - COUNT_WIDTH'(pop);
+  assign queue_count_pushed = pop ? queue_count : queue_count + 1'b1;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -130,7 +147,7 @@ module ntx_slot_tracker #(
       if (commit_taken) begin
         queue_tail <= next_pointer(queue_tail);
       end
-      queue_count <= queue_count_popped + COUNT_WIDTH'(commit_taken);
+      queue_count <= commit_taken ? queue_count_pushed : queue_count_popped;
     end
   end
 
@@ -190,12 +207,12 @@ module ntx_slot_tracker #(
     squashed_next = squashed;
     last_next = last;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (commit_taken && op_slot == 3'(slot)) begin
+      if (commit_taken && op_slot_select[slot]) begin
         committed_next[slot] = 1'b1;
         squashed_next[slot] = 1'b0;
         last_next[slot] = op_word;
       end
-      if (op_squash && op_slot == 3'(slot) && committed[slot] && !complete[slot]) begin
+      if (op_squash && op_slot_select[slot] && committed[slot] && !complete[slot]) begin
         squashed_next[slot] = 1'b1;
       end
       if (pop && head_slot == 3'(slot)) begin
@@ -235,7 +252,7 @@ module ntx_slot_tracker #(
         if (mask_valid && mask_slot == 3'(slot)) begin
           mask[slot][mask_word] <= 1'b1;
         end
-        if (op_squash && op_slot == 3'(slot)) begin
+        if (op_squash && op_slot_select[slot]) begin
           squash_owed[slot] <= 1'b1;
           if (free[slot]) begin
             mask[slot] <= '0;
@@ -260,45 +277,52 @@ module ntx_slot_tracker #(
     end
   end
 
-  // Register the next head for the scheduler, with a commit that lands in an empty queue
-  logic       head_from_commit;
-  logic [2:0] head_slot_next;
-  logic [2:0] queued_slot;
-  logic       queued_ready;
-  logic       commit_ready;
+  // Register the next head for the scheduler, with a commit that lands in an empty queue.
+  // Every choice is formed from registers, and the pop and then the commit check select.
+  logic [2:0]       following_slot;
+  logic [SLOTS-1:0] slot_ready;
+  logic             queue_empty_next;
+  logic             head_from_commit;
+  logic             queued_ready;
 
-  assign head_from_commit = commit_taken & (queue_count_popped == '0);
-  assign queued_slot = pop ? queue[next_pointer(queue_head)] : head_slot;
-  assign head_slot_next = head_from_commit ? op_slot : queued_slot;
+  assign following_slot = queue[next_pointer(queue_head)];
+  assign queue_empty_next = (queue_count_popped == '0);
+  assign head_from_commit = commit_taken & queue_empty_next;
 
-  // The mask is taken before this cycle's update, so a word stored now counts a cycle later
+  // Take the ready flags from registers alone. This cycle's squash marks only an incomplete
+  // slot, and a commit to a queued slot is always rejected, so neither can change them.
   always_comb begin
-    queued_ready = 1'b0;
-    commit_ready = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (queued_slot == 3'(slot)) begin
-        queued_ready = ~squashed_next[slot] & complete[slot];
-      end
-      if (op_slot == 3'(slot)) begin
-        commit_ready = covers(mask[slot], op_word);
-      end
+      slot_ready[slot] = complete[slot] & ~squashed[slot];
     end
   end
+
+  assign queued_ready = pop ? slot_ready[following_slot] : slot_ready[head_slot];
+
+  function automatic logic [3:0] skew(input logic [2:0] slot);
+    return 4'(CORE) + {slot[2:1], 2'b00} + {slot[0], 3'b000};
+  endfunction
 
   always_ff @(posedge clock) begin
     if (reset) begin
       head_ready <= 1'b0;
       drop <= 1'b0;
     end else begin
-      head_ready <= head_from_commit ? commit_ready : (queue_count_popped != '0) & queued_ready;
+      head_ready <= head_from_commit ? commit_ready : ~queue_empty_next & queued_ready;
       drop <= head_drop;
     end
   end
 
   always_ff @(posedge clock) begin
-    head_slot <= head_slot_next;
-    head_last <= head_from_commit ? op_word : last[queued_slot];
-    head_skew <= 4'(CORE) + {head_slot_next[2:1], 2'b00} + {head_slot_next[0], 3'b000};
+    if (head_from_commit) begin
+      head_slot <= op_slot;
+      head_last <= op_word;
+      head_skew <= skew(op_slot);
+    end else if (pop) begin
+      head_slot <= following_slot;
+      head_last <= last[following_slot];
+      head_skew <= skew(following_slot);
+    end
   end
 
 endmodule
