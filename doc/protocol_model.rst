@@ -2,8 +2,9 @@ Protocol models
 ===============
 
 The slot protocol of the store ports (slot states, commit order, store
-credits and slot returns) is model-checked in Murphi before the port and
-tracker RTL are written. Two models are kept in ``murphi/``:
+credits and slot returns) is model-checked in Murphi. The models were
+written beside the first port and tracker RTL, from the interface rather than
+from the RTL. Two models are kept in ``murphi/``:
 
 * ``ntx_messages.m`` follows the stores of one core as messages, with no
   notion of time. It checks the protocol itself.
