@@ -17,7 +17,7 @@ Parameters
 ========================  =======  =============================================
 Parameter                 Value    Meaning
 ========================  =======  =============================================
-``SLOTS_PER_CORE``        8        message slots per core (6 to 8 allowed)
+``SLOTS_PER_CORE``        6        message slots per core (6 to 8 allowed)
 ``PORT_CREDITS``          4        store credits per core port (store FIFO depth)
 ``MESH_CREDITS``          12       flit credits held after reset
 ========================  =======  =============================================

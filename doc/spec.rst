@@ -79,17 +79,19 @@ to the mesh pins.
      - ICG cell, clock select, reset synchronizer, memory
      -
 
-The units add up to about 49,000 cells and 11,500 flip-flops at synthesis.
-Scan hold buffers (about 3,200), bus repeaters (about 2,800) and the clock
-tree (about 600) bring the placed count to about 55,000. All of these are
-estimates until the first placement with scan flip-flops.
+The plan estimated about 49,000 cells and 11,500 flip-flops at synthesis,
+and about 55,000 once placed. The first synthesis at 8 slots gave 56,478
+cells and 13,097 flip-flops, and the first placement 63,444 cells (run p01).
+About 11,000 of the cells are inverters, because every ASAP7 flip-flop has
+only an inverted output. The trackers (1,130 cells each against 450) and the
+configuration unit (2,370 against 1,500) are the units furthest over.
 
-The requirements ask for about 50,000 placed cells. ``SLOTS_PER_CORE`` stays
-at 8 until the first placement, and is then set within 6 to 8 to come
-nearest to that count. One slot less per core saves about 900 cells, so 6
-slots still leave about 53,000 by the estimate. If the measured count is
-still off at 6 slots, the planned size in this specification is corrected to
-the measured count rather than cutting more function.
+The requirements ask for about 50,000 placed cells. ``SLOTS_PER_CORE`` was
+held at 8 to the first placement and then set to 6, the value in 6 to 8 that
+comes nearest. Two slots less save about 4,000 cells at synthesis. The count
+is still above 50,000, so the planned size of this specification is
+corrected to the measured count: about 58,500 cells at synthesis and about
+65,000 placed (runs s03 and p02), with 6 slots per core.
 
 Buffer map
 ----------
@@ -290,13 +292,14 @@ commit in cycle 0, so the commit must wait for word 7.
      - FIFO write, bank and row decode
      - input register
    * - 1
-     - issued, bank arbiter grants, write mux into the bank write register
+     - issued, bank arbiter grants, grant registered beside the bank
      - FIFO write
    * - 2
-     - SRAM write, registered grant back at the port, mask bit set, retired
+     - data through the 16:1 write mux into the bank write register,
+       registered grant back at the port, mask bit set, retired
      - waits for word 7 to retire
    * - 3
-     -
+     - SRAM write
      - tracker takes the commit, mask complete, commit queue entry
    * - 4
      -
@@ -598,8 +601,13 @@ there.
 Each port drives its 64 data bits and its 6-bit row along the whole strip,
 because the banks it writes lie at both ends. Every cut therefore carries
 16 x 70 = 1,120 write crossbar wires, about 1,140 with their controls. The
-gather is one 256-bit bus into which each bank steers its read lane, so every
-cut carries 256 gather wires. Requests and grants are point to point, and a
+gather is a 256-bit bus in two chains, banks 0 to 7 from the west end and
+15 to 8 from the east, and each bank ORs its read lane into the bus as it
+passes, so every cut carries 256 gather wires. The chain nets are kept
+through synthesis. Without that, synthesis rebuilt the OR chain into a tree
+and 604 to 710 nets crossed the cuts beside the egress. The first RTL joined
+all 16 banks' lanes at the egress, and its first placement showed a hot spot
+of 142% there (run p01). Requests and grants are point to point, and a
 cut between the i-th and (i+1)-th sixteenth carries 2i(16 - i) of each,
 which is 128 at the centre. With the commit queue heads and the read control,
 which run from every core to the centred scheduler and back, the centre cut
@@ -742,11 +750,16 @@ Path budgets
      - Estimate
      - Allowed
      - Margin
-   * - FIFO head to bank write register across the strip
-     - 380 um, 16-way arbiter, select buffer, 16:1 mux
-     - 680 ps (LVT)
+   * - Port request register to bank grant register
+     - 380 um, 16-way arbiter with loser priority
+     - 540 ps (LVT)
      - 794 ps
-     - 114 ps
+     - 254 ps
+   * - Bank grant register to bank write register
+     - select buffer, 380 um of port data, 16:1 mux
+     - 390 ps (LVT)
+     - 794 ps
+     - 404 ps
    * - Scheduler register to SRAM read pins
      - 190 um, decode, 55 ps setup, 60 ps early clock
      - 690 ps
@@ -768,13 +781,16 @@ Path budgets
      - 794 ps
      -
 
-The crossbar path sets the threshold voltage. In RVT it is 93 ps clock to
-output, 216 ps for 380 um of repeated wire on M6, 270 ps for the arbiter,
+The crossbar path sets the threshold voltage. In one cycle it is 93 ps clock
+to output, 216 ps for 380 um of repeated wire on M6, 270 ps for the arbiter,
 60 ps for the select buffer and 160 ps for the mux, which is 799 ps against
-794 ps, and 864 ps where the wire runs on M4. If it still fails in LVT at
-placement, the requests are registered beside each bank and the data follow
-one cycle later. That adds a cycle to the latency, which then meets the limit
-of 9 with no margin.
+794 ps in RVT and 864 ps where the wire runs on M4. At synthesis the first
+RTL missed by 99 ps in LVT before any wire (run s03), so the plan's fallback
+is built: the grant is registered beside the bank, and the port's data
+follow one cycle later from a data register that holds the last request's
+word. The SRAM write moves to cycle 3, which is still two cycles ahead of the
+first read of a message, so the latency stays at 8. Synthesis reserves 250 ps
+on both crossbar paths for the strip wire (the estimates above include it).
 
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~

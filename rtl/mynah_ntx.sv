@@ -1,7 +1,7 @@
 // Mynah-NTX top
 
 module mynah_ntx #(
-  parameter int SLOTS_PER_CORE = 8,
+  parameter int SLOTS_PER_CORE = 6,
   parameter int PORT_CREDITS = 4,
   parameter int MESH_CREDITS = 12
 ) (
@@ -79,7 +79,11 @@ module mynah_ntx #(
   logic [15:0]             read_enable;
   logic [5:0]              read_row;
   logic [15:0][1:0]        read_lane;
-  logic [15:0][3:0][63:0]  bank_lanes;
+
+  // Keep each bank's gather output as a net, because a flat build otherwise folds the chain
+  // into a tree that converges at the egress again
+  (* keep *)
+  logic [15:0][3:0][63:0]  gather_chain;
 
   logic                    response_valid;
   logic [31:0]             response_header;
@@ -177,7 +181,19 @@ module mynah_ntx #(
   end
 
   // Message buffer banks
+  // Chain the gather from each end of the row toward the egress, banks 0 to 7 and 15 to 8, so
+  // that every cut of the strip carries one flit's width.
   for (genvar bank = 0; bank < 16; bank++) begin : banks
+    logic [3:0][63:0] gather_in;
+
+    if (bank == 0 || bank == 15) begin : chain_end
+      assign gather_in = '0;
+    end else if (bank < 8) begin : chain_west
+      assign gather_in = gather_chain[bank - 1];
+    end else begin : chain_east
+      assign gather_in = gather_chain[bank + 1];
+    end
+
     ntx_bank bank_unit (
       .clock        (clock),
       .reset        (reset),
@@ -189,7 +205,8 @@ module mynah_ntx #(
       .read_enable  (read_enable[bank]),
       .read_row     (read_row),
       .read_lane    (read_lane[bank]),
-      .lanes        (bank_lanes[bank])
+      .gather_in    (gather_in),
+      .gather_out   (gather_chain[bank])
     );
   end
 
@@ -215,7 +232,8 @@ module mynah_ntx #(
     .read_enable     (read_enable),
     .read_row        (read_row),
     .read_lane       (read_lane),
-    .bank_lanes      (bank_lanes),
+    .west_lanes      (gather_chain[7]),
+    .east_lanes      (gather_chain[8]),
     .mesh_credit     (mesh_credit),
     .mesh_valid      (mesh_valid),
     .mesh_flit       (mesh_flit),

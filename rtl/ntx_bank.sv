@@ -16,8 +16,9 @@ module ntx_bank (
   input  logic [5:0]        read_row,
   input  logic [1:0]        read_lane,
 
-  // gather bus contribution
-  output logic [3:0][63:0]  lanes
+  // flit gather chain
+  input  logic [3:0][63:0]  gather_in,
+  output logic [3:0][63:0]  gather_out
 );
 
   logic [15:0] winner;
@@ -41,21 +42,7 @@ module ntx_bank (
     .grant   (winner)
   );
 
-  assign write_load = |request;
-
-  // Select the winning port, whose number is the upper row bits
-  always_comb begin
-    selected_data = '0;
-    selected_row = '0;
-    for (int port = 0; port < 16; port++) begin
-      if (winner[port]) begin
-        selected_data = selected_data | request_data[port];
-        selected_row = selected_row | {4'(port), request_row[port]};
-      end
-    end
-  end
-
-  // Grant and write registers
+  // Register the grant, which selects the write data in the next cycle
   always_ff @(posedge clock) begin
     if (reset) begin
       grant <= '0;
@@ -63,6 +50,20 @@ module ntx_bank (
     end else begin
       grant <= winner;
       write_valid <= write_load;
+    end
+  end
+
+  assign write_load = |grant;
+
+  // Select the granted port, whose number is the upper row bits
+  always_comb begin
+    selected_data = '0;
+    selected_row = '0;
+    for (int port = 0; port < 16; port++) begin
+      if (grant[port]) begin
+        selected_data = selected_data | request_data[port];
+        selected_row = selected_row | {4'(port), request_row[port]};
+      end
     end
   end
 
@@ -99,9 +100,10 @@ module ntx_bank (
     end
   end
 
+  // Add this bank's word to the flit passing through
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lanes[lane] = lane_select[lane] ? read_data : '0;
+      gather_out[lane] = gather_in[lane] | (lane_select[lane] ? read_data : '0);
     end
   end
 

@@ -27,7 +27,8 @@ module ntx_egress #(
   output logic [15:0]            read_enable,
   output logic [5:0]             read_row,
   output logic [15:0][1:0]       read_lane,
-  input  logic [15:0][3:0][63:0] bank_lanes,
+  input  logic [3:0][63:0]       west_lanes,
+  input  logic [3:0][63:0]       east_lanes,
 
   // mesh pins
   input  logic                   mesh_credit,
@@ -228,11 +229,12 @@ module ntx_egress #(
     end
   end
 
-  // Gather into the flit register
+  // Join the two gather chains into the flit register
   logic [3:0][63:0] gathered;
 
   ntx_gather gather (
-    .bank_lanes      (bank_lanes),
+    .west_lanes      (west_lanes),
+    .east_lanes      (east_lanes),
     .response_select (data_response_select),
     .response_header (response_header),
     .response_value  (response_value),

@@ -237,9 +237,21 @@ module ntx_port #(
     await_entry <= present_entry;
   end
 
-  // Read the request data from its entry, which stays until the grant returns
-  assign request_data = entry_data[present_entry];
-  assign request_row = entry_store[present_entry].slot[2:1];
+  // Register the presented request's data, which the banks select a cycle later by their
+  // registered grant. Load it for every request, because the grant is not known yet.
+  logic data_clock;
+
+  ntx_clock_gate data_gate (
+    .clock       (clock),
+    .enable      (present_valid),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    request_data <= entry_data[present_entry];
+    request_row <= entry_store[present_entry].slot[2:1];
+  end
 
   // Mask update at the grant
   logic grant_arrived;

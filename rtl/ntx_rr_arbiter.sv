@@ -27,32 +27,28 @@ module ntx_rr_arbiter #(
 
   // Serve the recorded losers first. A port that loses requests again exactly two cycles
   // later and not in between, so the losers that request now are known from registers
-  // (loser_turn) and their winner is found without this cycle's requests.
-  vector_t losers_due;
-  vector_t losers_due_masked;
-  vector_t losers_due_below;
-  vector_t losers_due_masked_below;
+  // (loser_turn) and their winner is found without this cycle's requests. The winner is
+  // found among all recorded losers, and loser_turn only selects it, to keep that flop off
+  // the search.
+  vector_t losers_masked;
+  vector_t losers_below;
+  vector_t losers_masked_below;
   logic    loser_found;
   logic    loser_masked_found;
+  vector_t loser_blocked;
   vector_t loser_grant;
   vector_t loser_pointer;
 
-  assign losers_due = losers & {WIDTH{loser_turn}};
-  assign losers_due_masked = losers_due & priority_mask;
-  assign losers_due_below = any_below(losers_due);
-  assign losers_due_masked_below = any_below(losers_due_masked);
-  assign loser_found = |losers_due;
-  assign loser_masked_found = |losers_due_masked;
+  assign losers_masked = losers & priority_mask;
+  assign losers_below = any_below(losers);
+  assign losers_masked_below = any_below(losers_masked);
+  assign loser_found = loser_turn & |losers;
+  assign loser_masked_found = |losers_masked;
 
-  always_comb begin
-    if (loser_masked_found) begin
-      loser_grant = losers_due_masked & ~losers_due_masked_below;
-      loser_pointer = losers_due_masked_below;
-    end else begin
-      loser_grant = losers_due & ~losers_due_below;
-      loser_pointer = losers_due_below;
-    end
-  end
+  // Block every loser that another one precedes, going round from the pointer
+  assign loser_blocked = losers_masked_below | (~priority_mask & (losers_below | {WIDTH{loser_masked_found}}));
+  assign loser_grant = losers & ~loser_blocked;
+  assign loser_pointer = loser_masked_found ? losers_masked_below : losers_below;
 
   // Plain round robin over this cycle's requests, from the pointer on
   vector_t masked_requests;
