@@ -32,6 +32,10 @@ set_design_rules -same_polarity
 read_rtl -top $top $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Leave room for the strip wire on the bank write crossbar
+set_path_margin 250 -from [get_cells cores*.port.request_banks*] -to [get_cells {banks*.bank_unit.grant* banks*.bank_unit.arbiter.*}]
+set_path_margin 250 -from [get_cells banks*.bank_unit.grant*] -to [get_cells banks*.bank_unit.write_*]
+
 # Synthesize
 puts "synth: building"
 synthesize -stages $out/stages
