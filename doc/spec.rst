@@ -91,7 +91,7 @@ held at 8 to the first placement and then set to 6, the value in 6 to 8 that
 comes nearest. Two slots less save about 4,000 cells at synthesis. The count
 is still above 50,000, so the planned size of this specification is
 corrected to the measured count: about 58,500 cells at synthesis and about
-65,000 placed (runs s03 and p02), with 6 slots per core.
+64,000 placed (runs s03 and p02), with 6 slots per core.
 
 Buffer map
 ----------

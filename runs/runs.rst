@@ -49,3 +49,23 @@ macros. The records beside this table give the cause and the fix.
      - not run
      - 9,198
      - `p01: first placement <p01_first_placement.rst>`_
+   * - s03
+     - synthesis, registered grant, chained gather, 6 slots
+     - 58,554
+     - -40
+     - -1,224
+     - not run
+     - not run
+     - not run
+     - 8,377
+     - `s03 and p02 <p02_pipelined_crossbar.rst>`_
+   * - p02
+     - global route
+     - 63,967
+     - -323 (-288 placed)
+     - -4,239 (-3,753 placed)
+     - not run
+     - 4,996
+     - not run
+     - not measured
+     - `s03 and p02 <p02_pipelined_crossbar.rst>`_
