@@ -43,6 +43,8 @@ module ntx_egress #(
   logic                    pin_reset;
   logic                    credit_in;
   logic [CREDIT_WIDTH-1:0] credits;
+  logic [CREDIT_WIDTH-1:0] credits_kept;
+  logic [CREDIT_WIDTH-1:0] credits_taken;
   logic                    credits_ok;
   logic                    pick_now;
 
@@ -61,11 +63,15 @@ module ntx_egress #(
 
   assign credits_ok = (credits >= CREDIT_WIDTH'(2));
 
+  // Form both counts ahead of the pick
+  assign credits_kept = credits + CREDIT_WIDTH'(credit_in);
+  assign credits_taken = credits_kept - CREDIT_WIDTH'(2);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       credits <= CREDIT_WIDTH'(MESH_CREDITS);
     end else begin
-      credits <= credits + CREDIT_WIDTH'(credit_in) - (pick_now ? CREDIT_WIDTH'(2) : CREDIT_WIDTH'(0));
+      credits <= pick_now ? credits_taken : credits_kept;
     end
   end
 
@@ -78,66 +84,73 @@ module ntx_egress #(
   logic [2:0] schedule_last;
   logic [3:0] schedule_skew;
 
-  // Pick at a message boundary, the configuration response first
-  logic        pick_allowed;
-  logic        pick_response;
-  logic [15:0] core_requests;
-  logic [15:0] core_priority;
-  logic [15:0] core_masked;
-  logic [15:0] winner;
-  logic [15:0] winner_above;
-  logic        pick_core;
+  // Decide the turn from registers, the configuration response first
+  logic pick_allowed;
+  logic pick_response;
+  logic core_turn;
+  logic pick_core;
 
   assign pick_allowed = credits_ok & ~(schedule_valid & ~schedule_tail);
   assign pick_response = pick_allowed & response_valid;
-  assign core_requests = (pick_allowed & ~response_valid) ? head_ready : 16'd0;
-  assign core_masked = core_requests & core_priority;
-
-  always_comb begin
-    for (int core = 0; core < 16; core++) begin
-      winner[core] = (|core_masked) ? core_masked[core] : core_requests[core];
-      for (int other = 0; other < core; other++) begin
-        if (|core_masked) begin
-          winner[core] = winner[core] & ~core_masked[other];
-        end else begin
-          winner[core] = winner[core] & ~core_requests[other];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int core = 0; core < 16; core++) begin
-      winner_above[core] = 1'b0;
-      for (int other = 0; other < core; other++) begin
-        winner_above[core] = winner_above[core] | winner[other];
-      end
-    end
-  end
-
-  assign pick_core = |core_requests;
+  assign core_turn = pick_allowed & ~response_valid;
+  assign pick_core = core_turn & |head_ready;
   assign pick_now = pick_response | pick_core;
 
-  // Select the winner's head
-  logic [3:0] winner_core;
-  logic [2:0] winner_slot;
-  logic [2:0] winner_last;
-  logic [3:0] winner_skew;
+  // Search the ready heads from the pointer and from core 0 side by side. The turn gates
+  // only the pick pulses and the enables, to keep it off the path from the heads.
+  logic [15:0] core_priority;
+  logic [15:0] masked_ready;
+  logic [15:0] masked_below;
+  logic [15:0] ready_below;
+  logic        masked_found;
+  logic [15:0] masked_grant;
+  logic [15:0] plain_grant;
+  logic [15:0] winner;
+  logic [15:0] winner_above;
+
+  assign masked_ready = head_ready & core_priority;
 
   always_comb begin
-    winner_core = '0;
-    winner_slot = '0;
-    winner_last = '0;
-    winner_skew = '0;
     for (int core = 0; core < 16; core++) begin
-      if (winner[core]) begin
-        winner_core = winner_core | 4'(core);
-        winner_slot = winner_slot | head_slot[core];
-        winner_last = winner_last | head_last[core];
-        winner_skew = winner_skew | head_skew[core];
+      masked_below[core] = 1'b0;
+      ready_below[core] = 1'b0;
+      for (int other = 0; other < core; other++) begin
+        masked_below[core] = masked_below[core] | masked_ready[other];
+        ready_below[core] = ready_below[core] | head_ready[other];
       end
     end
   end
+
+  assign masked_found = |masked_ready;
+  assign masked_grant = masked_ready & ~masked_below;
+  assign plain_grant = head_ready & ~ready_below;
+  assign winner = masked_found ? masked_grant : plain_grant;
+  assign winner_above = masked_found ? masked_below : ready_below;
+
+  // Select the winner's head
+  typedef struct packed {
+    logic [3:0] core;
+    logic [2:0] slot;
+    logic [2:0] last;
+    logic [3:0] skew;
+  } head_t;
+
+  head_t [15:0] heads;
+  head_t        masked_head;
+  head_t        plain_head;
+  head_t        winner_head;
+
+  always_comb begin
+    masked_head = '0;
+    plain_head = '0;
+    for (int core = 0; core < 16; core++) begin
+      heads[core] = '{core: 4'(core), slot: head_slot[core], last: head_last[core], skew: head_skew[core]};
+      masked_head = masked_head | ({$bits(head_t){masked_grant[core]}} & heads[core]);
+      plain_head = plain_head | ({$bits(head_t){plain_grant[core]}} & heads[core]);
+    end
+  end
+
+  assign winner_head = masked_found ? masked_head : plain_head;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -161,7 +174,7 @@ module ntx_egress #(
       if (pick_core) begin
         core_priority <= winner_above;
       end
-      pick <= winner;
+      pick <= core_turn ? winner : 16'd0;
       tail <= pick;
       response_picked <= pick_response;
     end
@@ -169,6 +182,7 @@ module ntx_egress #(
 
   // Gate the clock of the pick fields instead of holding them by a mux. The row goes to a
   // register of its own, so that the read address net to every SRAM drives nothing else.
+  // A configuration response loads a core's head as well, which only the core reads use.
   logic schedule_clock;
 
   ntx_clock_gate schedule_gate (
@@ -179,11 +193,11 @@ module ntx_egress #(
   );
 
   always_ff @(posedge schedule_clock) begin
-    schedule_core <= winner_core;
-    schedule_slot <= winner_slot;
-    schedule_last <= winner_last;
-    schedule_skew <= winner_skew;
-    read_row <= {winner_core, winner_slot[2:1]};
+    schedule_core <= winner_head.core;
+    schedule_slot <= winner_head.slot;
+    schedule_last <= winner_head.last;
+    schedule_skew <= winner_head.skew;
+    read_row <= {winner_head.core, winner_head.slot[2:1]};
   end
 
   // Decode the bank reads of the head or tail half
