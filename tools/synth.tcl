@@ -36,6 +36,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_path_margin 250 -from [get_cells cores*.port.request_banks*] -to [get_cells {banks*.bank_unit.grant* banks*.bank_unit.arbiter.*}]
 set_path_margin 250 -from [get_cells banks*.bank_unit.grant*] -to [get_cells banks*.bank_unit.write_*]
 
+# Leave room for the wire from the outer cores' queue heads to the central scheduler
+set_path_margin 300 -from [get_cells cores*.tracker.head_*] -to [get_cells egress.*]
+
 # Synthesize
 puts "synth: building"
 synthesize -stages $out/stages
