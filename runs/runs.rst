@@ -69,3 +69,23 @@ macros. The records beside this table give the cause and the fix.
      - not run
      - not measured
      - `s03 and p02 <p02_pipelined_crossbar.rst>`_
+   * - s04
+     - synthesis, parallel scheduler
+     - 58,809
+     - -21
+     - -201
+     - not run
+     - not run
+     - not run
+     - 8,387
+     - `s04 and p03 <p03_parallel_scheduler.rst>`_
+   * - p03
+     - global route
+     - 64,009
+     - -59.5 (-15.9 placed)
+     - -726 (-34.7 placed)
+     - not run
+     - 7,445
+     - not run
+     - not measured
+     - `s04 and p03 <p03_parallel_scheduler.rst>`_
