@@ -52,8 +52,11 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
     gui::set_display_controls "Instances/StdCells/*" visible true
 }
 
-# show the cells without the power grid, each band in its own colour
-gui::set_display_controls "Layers/*" visible false
+# Show the cells without the power grid, each band in its own colour, and the signal wires of a routed
+# layout where PICTURE_WIRES asks for them.
+if {![info exists ::env(PICTURE_WIRES)]} {
+    gui::set_display_controls "Layers/*" visible false
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 set colour 0

@@ -9,8 +9,9 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # channel before its SRAM cost 200 to 340 ps of worst slack and 2.5 to 23 times the global route
 # overflow on the first full netlist, because the crossbar pulls that logic to the middle of the strip.
 
-# place globally with timing, then stitch the chains by location
-global_placement -timing_driven -density $place_density
+# Place globally with timing and room for routes, then stitch the chains by location. Without room for
+# routes the global route after the clock tree overflowed by 685 tracks at no reserve, with it by 49.
+global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # repair slew, load and fanout, scan_en's tree among them
