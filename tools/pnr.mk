@@ -8,6 +8,11 @@ PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 GRT_DIR := $(BUILD)/grt
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
 
 # Every stage runs with --no-guess, so that a constraint matching nothing or any other dropped or guessed
 # input stops it, and ends by the checks that its hook in tools/pnr_hooks names in the run record.
@@ -19,7 +24,7 @@ PNR_RUN = $(PNR_ENV) $(LAYPNR) --no-guess --run-record $(@D)/run_record.json -ex
 define run_stage
 @echo "Running $(2) with $(PNR_VERSION)"
 @$(3) $(PNR_RUN) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 25 $(@D)/$(2).log; echo "$(2) failed, see $(@D)/$(2).log"; exit 1; }
-@grep -E '^(Stage|Reset|Scan|Pins|Worst)' $(@D)/$(2).log || true
+@grep -E '^(Stage|Reset|Scan|Pins|Port|Worst|Clock|SRAM|Largest|Standard|Antenna|ECO|Views)' $(@D)/$(2).log || true
 endef
 
 # draw a DEF with openroad, which reads no database of the router
@@ -72,3 +77,78 @@ $(GRT_OUTPUTS) &: $(GRT_DIR)/inputs.sha256
 floorplan: $(FLOORPLAN_OUTPUTS)
 place: $(PLACE_OUTPUTS)
 grt: $(GRT_OUTPUTS)
+
+# clock tree, with timing repair at all corners
+CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).place.def $(PNR_SDC) $(PNR_COMMON) flow/corners.tcl flow/cts.tcl \
+    flow/cts_report.tcl
+CTS_OUTPUTS := $(CTS_DIR)/$(DESIGN).cts.odb $(CTS_DIR)/$(DESIGN).cts.def
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_OUTPUTS) FORCE
+	$(call write_digest,$(CTS_INPUTS),$(PNR_VERSION))
+
+$(CTS_OUTPUTS) &: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,flow/cts.tcl,cts,PREVIOUS_DB=$(PLACE_DIR)/$(DESIGN).place.odb)
+
+# global route with repair, then detailed route, which takes most of the flow's time
+ROUTE_INPUTS := $(CTS_DIR)/$(DESIGN).cts.def $(PNR_SDC) $(PNR_COMMON) flow/corners.tcl flow/route.tcl
+ROUTE_OUTPUTS := $(ROUTE_DIR)/$(DESIGN).route.odb $(ROUTE_DIR)/$(DESIGN).route.def
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_OUTPUTS) FORCE
+	$(call write_digest,$(ROUTE_INPUTS),$(PNR_VERSION))
+
+$(ROUTE_OUTPUTS) &: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,flow/route.tcl,route,PREVIOUS_DB=$(CTS_DIR)/$(DESIGN).cts.odb)
+
+# repair of what the route left, on extracted parasitics
+ECO_INPUTS := $(ROUTE_DIR)/$(DESIGN).route.def $(PNR_SDC) $(PNR_COMMON) flow/corners.tcl flow/eco.tcl
+ECO_OUTPUTS := $(ECO_DIR)/$(DESIGN).eco.odb $(ECO_DIR)/$(DESIGN).eco.def
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_OUTPUTS) FORCE
+	$(call write_digest,$(ECO_INPUTS),$(PNR_VERSION))
+
+$(ECO_OUTPUTS) &: $(ECO_DIR)/inputs.sha256
+	$(call run_stage,flow/eco.tcl,eco,PREVIOUS_DB=$(ROUTE_DIR)/$(DESIGN).route.odb)
+
+# fill, final database, DEF and netlist, and a picture of the routed block
+FINAL_INPUTS := $(ECO_DIR)/$(DESIGN).eco.def $(PNR_SDC) $(PNR_COMMON) flow/corners.tcl flow/finish.tcl flow/picture.tcl
+FINAL_OUTPUTS := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_OUTPUTS) FORCE
+	$(call write_digest,$(FINAL_INPUTS),$(PNR_VERSION))
+
+$(FINAL_OUTPUTS) &: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,flow/finish.tcl,final,PREVIOUS_DB=$(ECO_DIR)/$(DESIGN).eco.odb)
+	$(call draw,$(FINAL_DIR)/$(DESIGN).def,$(FINAL_DIR)/$(DESIGN).png,PICTURE_WIRES=1)
+
+.PHONY: cts route eco final
+cts: $(CTS_OUTPUTS)
+route: $(ROUTE_OUTPUTS)
+eco: $(ECO_OUTPUTS)
+final: $(FINAL_OUTPUTS)
+
+# Hand-off views: the abstract and the parasitics in one session, then a timing model for each corner
+# in a session of its own, from an SDC without driving cells.
+VIEW_OUT := $(VIEWS_DIR)/$(DESIGN)
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEW_RUN = PREVIOUS_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_DIR=$(VIEW_OUT) VIEW_SDC=$(VIEW_SDC) SIGNOFF_MODE=func \
+    PNR_HOOKS=tools/pnr_hooks $(LAYPNR) --no-guess -exit flow/views.tcl
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_OUTPUTS) FORCE
+	$(call write_digest,$(FINAL_DIR)/$(DESIGN).def $(PNR_SDC) flow/settings.tcl flow/views.tcl tools/pnr.mk,$(PNR_VERSION))
+
+$(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).spef &: $(VIEWS_DIR)/inputs.sha256
+	@mkdir -p $(VIEW_OUT)
+	@echo "Running the abstract and parasitics with $(PNR_VERSION)"
+	@VIEW_CORNER=abstract $(VIEW_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 \
+	    || { tail -n 25 $(VIEWS_DIR)/abstract.log; echo "views failed, see $(VIEWS_DIR)/abstract.log"; exit 1; }
+	@grep -E '^Views' $(VIEWS_DIR)/abstract.log
+
+define view_rule
+$(VIEW_OUT)/$(DESIGN)_$(2).lib: $(VIEW_OUT)/$(DESIGN).spef $(VIEW_SDC)
+	@echo "Running the $(1) timing model with $(PNR_VERSION)"
+	@VIEW_CORNER=$(1) $(VIEW_RUN) > $(VIEWS_DIR)/$(1).log 2>&1 \
+	    || { tail -n 25 $(VIEWS_DIR)/$(1).log; echo "views failed, see $(VIEWS_DIR)/$(1).log"; exit 1; }
+	@grep -E '^Views' $(VIEWS_DIR)/$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(DESIGN)_$(word 2,$(subst :, ,$(corner))).lib)

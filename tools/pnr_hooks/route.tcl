@@ -1,0 +1,8 @@
+# Routing checks for the run record
+
+# The markers that the router leaves are mended in the ECO stage and judged at sign-off.
+check_run {placement power_grid routed antennas}
+
+# The technology LEF gives M5 and Pad density rules with no step that the router can hold. Density is
+# not judged for this kit.
+check_run -allow DRT-9890
