@@ -54,7 +54,8 @@
       "+test=reset",
       "+test=credits",
       "+test=free",
-      "+test=starve"
+      "+test=starve",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,8 +2,9 @@ Design review
 =============
 
 Each row is a fault that a review showed with a concrete failing case (R1 to
-R11 in the plan, C1 to C5 in later changes to the slot protocol), with its fix
-and the run that covers it.
+R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 and C7
+from the protocol models and the design's own runs), with its fix and the run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,23 @@ and the run that covers it.
      - The configuration sender's packet and response state is reset with
        the NTX (interface, section "Reset").
      - ``+test=reset`` (reset inside a configuration packet)
+   * - C6
+     - A core writes word 1 of a slot, commits the slot with length 1, and
+       the message leaves. The store buffer drains a second write of word 1
+       afterwards. It lands in the FREE slot, and the slot's next message
+       leaves with it, while that message's own word 1 is dropped as an
+       error.
+     - serious
+     - Rule 5 for the core: a second write of a word, or a write at or beyond
+       the length, reaches the NTX before the message's commit.
+     - protocol model ``ntx_messages`` (a run that breaks the rule must
+       fail)
+   * - C7
+     - The interface claimed that with a mesh loop of 6 the block sends at
+       most 12 flits in 14 cycles. The scheduler may pick in any cycle two
+       after its last pick, so it sends 12 flits in 13 cycles, and the first
+       credits run failed on "13 flits in 14 cycles".
+     - minor
+     - The interface now states 12 flits in any 13 cycles (2.17 cycles a
+       message), derived from the credit loop, and the run's window is 13.
+     - ``+test=credits``

@@ -9,6 +9,18 @@ class ntx_ref_model;
   localparam int OPEN = 0;
   localparam int COMMITTED = 1;
   localparam int DROPPING = 2;
+  localparam int PORT_CREDITS = 4;
+  localparam int COMMIT_RETURN = 0;
+  localparam int SQUASH_RETURN = 1;
+
+  // An owed return, with the cycle by which it is surely requested (-1 while unknown)
+  typedef struct packed {
+    int kind;
+    int id;
+    int index;
+    int retired;
+    int ready;
+  } return_t;
 
   int cycle;
   int errors;
@@ -32,6 +44,18 @@ class ntx_ref_model;
   int late_deadline [CORES][8];
   bit slot_sent [CORES][8];
 
+  // Return order
+  return_t returns [CORES][8][$];
+  logic [7:0] served [CORES][8];
+  bit returned_now [CORES];
+  int stores_sent [CORES];
+  int credits_got [CORES];
+  int front_since [CORES];
+  int timed_returns;
+  int returns_seen;
+  int contended_returns;
+  int least_slack;
+
   // Messages by id
   int next_id;
   int msg_core [RING];
@@ -43,6 +67,8 @@ class ntx_ref_model;
   int msg_commit_cycle [RING];
   int msg_ready_cycle [RING];
   int msg_head_cycle [RING];
+  int msg_squash_index [RING];
+  int msg_drop_ready [RING];
   logic [63:0] msg_word [RING][8];
   int queue [CORES][$];
   int last_id [CORES];
@@ -102,7 +128,13 @@ class ntx_ref_model;
         squashes[c][s] = 0;
         early_deadline[c][s] = -1;
         late_deadline[c][s] = -1;
+        returns[c][s].delete();
+        served[c][s] = 8'h00;
       end
+      returned_now[c] = 0;
+      stores_sent[c] = 0;
+      credits_got[c] = 0;
+      front_since[c] = cycle;
       for (int i = 0; i < queue[c].size(); i++)
         msg_dropped[queue[c][i]] = 1;
       queue[c].delete();
@@ -136,6 +168,10 @@ class ntx_ref_model;
     params_known = 0;
     core_messages = 0;
     responses = 0;
+    timed_returns = 0;
+    returns_seen = 0;
+    contended_returns = 0;
+    least_slack = 1000;
     for (int id = 0; id < RING; id++)
       msg_core[id] = -1;
     for (int c = 0; c < CORES; c++)
@@ -186,6 +222,9 @@ class ntx_ref_model;
   // Apply a store in port order
   function void store(input int c, input logic [1:0] op, input int s, input int w, input logic [63:0] data);
     int id;
+    int index;
+    stores_sent[c]++;
+    index = stores_sent[c];
     if (op == 2'd3 || s >= slots) begin
       count_error(c, 1);
       return;
@@ -221,6 +260,9 @@ class ntx_ref_model;
           msg_commit_cycle[id] = cycle;
           msg_ready_cycle[id] = cycle;
           msg_head_cycle[id] = -1;
+          msg_squash_index[id] = -1;
+          msg_drop_ready[id] = -1;
+          owe(c, s, COMMIT_RETURN, id, index);
           state[c][s] = COMMITTED;
           length[c][s] = w + 1;
           current[c][s] = id;
@@ -241,7 +283,10 @@ class ntx_ref_model;
         if (state[c][s] == OPEN) begin
           mask[c][s] = 8'h00;
           owed[c][s]++;
+          owe(c, s, SQUASH_RETURN, -1, index);
         end else if (state[c][s] == COMMITTED && !msg_complete[current[c][s]]) begin
+          owe(c, s, SQUASH_RETURN, current[c][s], index);
+          msg_squash_index[current[c][s]] = index;
           msg_dropped[current[c][s]] = 1;
           msg_ready_cycle[current[c][s]] = cycle;
           drops_total++;
@@ -252,6 +297,7 @@ class ntx_ref_model;
           // The message may have left already, so the squash may find the slot free
           count_error(c, 0);
           owed[c][s]++;
+          owe(c, s, SQUASH_RETURN, current[c][s], index);
         end else begin
           fail($sformatf("bench squashed core %0d slot %0d twice", c, s));
         end
@@ -260,12 +306,106 @@ class ntx_ref_model;
     endcase
   endfunction
 
+  // Record an owed return
+  function void owe(input int c, input int s, input int kind, input int id, input int index);
+    return_t entry;
+    entry.kind = kind;
+    entry.id = id;
+    entry.index = index;
+    entry.retired = -1;
+    entry.ready = -1;
+    returns[c][s].push_back(entry);
+  endfunction
+
+  function void credit(input int c);
+    credits_got[c]++;
+  endfunction
+
+  function bit waiting(input int c, input int s);
+    return returns[c][s].size() > 0 && returns[c][s][0].ready >= 0 && returns[c][s][0].ready <= cycle;
+  endfunction
+
+  // Check round-robin order over the slots. While slot x waits, every other slot is returned
+  // at most once, because the pointer passes x before it comes back to them.
+  function void return_order(input int c, input int s);
+    return_t entry;
+    for (int x = 0; x < slots; x++)
+      if (x != s && waiting(c, x)) begin
+        if (served[c][x][s])
+          fail($sformatf("core %0d slot %0d returned twice while slot %0d waited since cycle %0d", c, s, x, returns[c][x][0].ready));
+        served[c][x][s] = 1'b1;
+      end
+    served[c][s] = 8'h00;
+    if (returns[c][s].size() > 0) begin
+      if (returns[c][s][0].ready >= 0) begin
+        timed_returns++;
+        if (returns[c][s][0].ready - cycle < least_slack)
+          least_slack = returns[c][s][0].ready - cycle;
+        if (returns[c][s][0].ready < cycle)
+          contended_returns++;
+      end
+      entry = returns[c][s].pop_front();
+
+      // A drop owes both returns of its slot at once, so the squash's is due from the next cycle
+      if (entry.kind == COMMIT_RETURN && entry.id >= 0 && msg_dropped[entry.id] && returns[c][s].size() > 0
+          && returns[c][s][0].kind == SQUASH_RETURN && returns[c][s][0].id == entry.id && returns[c][s][0].ready < 0)
+        returns[c][s][0].ready = cycle + 1;
+    end
+    returned_now[c] = 1;
+  endfunction
+
+  // Find the cycle by which each owed return is surely requested. A store has taken effect
+  // once its credit is back, and a commit's return is owed by its tail flit.
+  function void return_ready(input int c, input int s, input int i);
+    return_t entry;
+    int free_cycle;
+    entry = returns[c][s][i];
+    if (entry.ready >= 0)
+      return;
+    free_cycle = -1;
+    if (entry.id >= 0) begin
+      if (msg_sent[entry.id])
+        free_cycle = msg_head_cycle[entry.id] + 3;
+      else if (msg_drop_ready[entry.id] >= 0)
+        free_cycle = msg_drop_ready[entry.id];
+    end
+    if (entry.kind == COMMIT_RETURN) begin
+      entry.ready = free_cycle;
+    end else begin
+      if (entry.retired < 0 && credits_got[c] - PORT_CREDITS >= entry.index)
+        entry.retired = cycle;
+      if (entry.retired >= 0 && entry.id < 0)
+        entry.ready = entry.retired + 3;
+      else if (entry.retired >= 0 && free_cycle >= 0)
+        entry.ready = (free_cycle > entry.retired + 3) ? free_cycle : entry.retired + 3;
+    end
+    returns[c][s][i] = entry;
+  endfunction
+
+  // Take squashed messages off the queue front once their squash has surely acted
+  function void front_drops(input int c);
+    int id;
+    while (queue[c].size() > 0 && msg_dropped[queue[c][0]]) begin
+      id = queue[c][0];
+      if (msg_drop_ready[id] < 0) begin
+        if (msg_squash_index[id] < 0 || credits_got[c] - PORT_CREDITS < msg_squash_index[id])
+          return;
+        msg_drop_ready[id] = ((cycle > front_since[c]) ? cycle : front_since[c]) + 4;
+      end
+      if (cycle < msg_drop_ready[id])
+        return;
+      front_since[c] = msg_drop_ready[id];
+      void'(queue[c].pop_front());
+    end
+  endfunction
+
   // Accept an optional return
   function void allow_return(input int c, input int s);
     optional_returns[c][s]++;
   endfunction
 
   function void slot_return(input int c, input int s);
+    returns_seen++;
     if (owed[c][s] == 0) begin
       if (optional_returns[c][s] > 0) begin
         optional_returns[c][s]--;
@@ -275,6 +415,7 @@ class ntx_ref_model;
       return;
     end
     owed[c][s]--;
+    return_order(c, s);
     if (state[c][s] == COMMITTED && !msg_sent[current[c][s]] && early_deadline[c][s] < 0)
       early_deadline[c][s] = cycle + 3;
     if (owed[c][s] == 0) begin
@@ -295,6 +436,17 @@ class ntx_ref_model;
 
   // Check return deadlines
   function void tick();
+    for (int c = 0; c < CORES; c++) begin
+      front_drops(c);
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < returns[c][s].size(); i++)
+          return_ready(c, s, i);
+      if (!returned_now[c])
+        for (int s = 0; s < 8; s++)
+          if (waiting(c, s))
+            fail($sformatf("core %0d returned no slot, while slot %0d was due by cycle %0d", c, s, returns[c][s][0].ready));
+      returned_now[c] = 0;
+    end
     for (int c = 0; c < CORES; c++)
       for (int s = 0; s < 8; s++) begin
         if (early_deadline[c][s] >= 0 && cycle > early_deadline[c][s]) begin
@@ -361,8 +513,12 @@ class ntx_ref_model;
     n = side[11:8];
     if (side[31:12] != 20'h0)
       fail($sformatf("head sideband %h has bits above 11 set", side));
-    while (queue[c].size() > 0 && msg_dropped[queue[c][0]])
+    while (queue[c].size() > 0 && msg_dropped[queue[c][0]]) begin
+      if (msg_drop_ready[queue[c][0]] < 0)
+        msg_drop_ready[queue[c][0]] = cycle;
       void'(queue[c].pop_front());
+    end
+    front_since[c] = cycle;
     if (queue[c].size() == 0) begin
       fail($sformatf("core %0d slot %0d message left with no commit waiting", c, s));
       return;

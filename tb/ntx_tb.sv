@@ -270,8 +270,10 @@ module ntx_tb;
           store_log[c].push_back(cycle);
       end
     for (int c = 0; c < CORES; c++)
-      if (core_credit[c])
+      if (core_credit[c]) begin
         cores.credit(c);
+        model.credit(c);
+      end
 
     // Drive mesh credits and beats
     mesh_stop.drive();
@@ -432,6 +434,7 @@ module ntx_tb;
     drain(200, "end of run");
     check_idle(24);
     $display("%0d core messages and %0d configuration responses checked in %0d cycles", model.core_messages, model.responses, cycle);
+    $display("%0d slot returns with a known due cycle, %0d of them delayed past it, least margin %0d cycles", model.timed_returns, model.contended_returns, model.least_slack);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -476,14 +479,17 @@ module ntx_tb;
   endtask
 
   task automatic test_latency();
-    int ports [4];
-    int chosen [4];
+    int ports [CORES];
+    int chosen [CORES];
     int worst;
     int latency;
     int id;
     int span;
-    ports = '{0, 5, 10, 15};
-    chosen = '{0, 3, 6, 7};
+    // Visit every port, each on its own slot
+    for (int c = 0; c < CORES; c++) begin
+      ports[c] = c;
+      chosen[c] = (3 * c) % 8;
+    end
     worst = 0;
     set_order(1, 100);
     mesh_stop.loop = 5;
@@ -536,6 +542,31 @@ module ntx_tb;
       drain(200, "latency");
     end
     log_stores = 0;
+
+    // Send one-word messages on every slot, one port every three cycles, so that no two meet
+    $display("latency: one-word messages on every slot of every port");
+    for (int t = 0; t < model.slots; t++) begin
+      int ids [CORES];
+      int start;
+      start = cycle + 2;
+      for (int c = 0; c < CORES; c++) begin
+        cores.push(c, WRITE, t, 0, random64(), 0, start + 3 * c);
+        cores.push(c, COMMIT, t, 0, 64'h0, 0, start + 3 * c + 1);
+      end
+      wait_quiet(200, "latency");
+      for (int c = 0; c < CORES; c++)
+        ids[c] = model.last_id[c];
+      drain(200, "latency");
+      for (int c = 0; c < CORES; c++) begin
+        latency = model.msg_head_cycle[ids[c]] - model.msg_commit_cycle[ids[c]];
+        if (model.msg_commit_cycle[ids[c]] != start + 3 * c + 1)
+          fail($sformatf("latency: core %0d commit presented in cycle %0d, expected %0d", c, model.msg_commit_cycle[ids[c]], start + 3 * c + 1));
+        if (latency > worst)
+          worst = latency;
+        if (latency > 8)
+          $display("latency: core %0d slot %0d one-word message: %0d cycles", c, t, latency);
+      end
+    end
     $display("FIGURE uncontended_commit_latency_cycles %0d", worst);
     if (worst > 8)
       fail($sformatf("uncontended commit latency %0d cycles, the bound is 8", worst));
@@ -601,6 +632,9 @@ module ntx_tb;
     int expected [CORES];
     int id;
     int s;
+    int start;
+    int hold_slot [CORES];
+    int hold_word [CORES];
     for (int c = 0; c < CORES; c++)
       expected[c] = 0;
     set_order(1, 100);
@@ -614,15 +648,32 @@ module ntx_tb;
 
     if (model.slots < 8) begin
       $display("errors: stores to slots at and above SLOTS_PER_CORE = %0d", model.slots);
-      for (int t = model.slots; t < 8; t++) begin
-        cores.push(1, WRITE, t, 0, random64());
-        cores.push(1, COMMIT, t, 0, random64());
-        cores.push(1, SQUASH, t, 0, random64());
-        model.allow_return(1, t);
-        expected[1] += 3;
+      // Hold every port on a retry in bank 0, so that the first of these stores reaches the
+      // head of its queue before it is taken
+      start = cycle + 4;
+      for (int c = 0; c < CORES; c++) begin
+        bank_word(c, 0, hold_slot[c], hold_word[c]);
+        cores.push(c, WRITE, hold_slot[c], hold_word[c], random64(), 0, start);
       end
+      for (int c = 0; c < CORES; c++)
+        for (int t = model.slots; t < 8; t++) begin
+          cores.push(c, COMMIT, t, 0, random64());
+          cores.push(c, WRITE, t, 0, random64());
+          cores.push(c, SQUASH, t, 0, random64());
+          model.allow_return(c, t);
+          expected[c] += 3;
+        end
       settle();
-      check_errors(1, expected[1]);
+      for (int c = 0; c < CORES; c++)
+        check_errors(c, expected[c]);
+      for (int c = 0; c < CORES; c++)
+        cores.push(c, SQUASH, hold_slot[c], 0, random64());
+      drain(300, "errors");
+
+      // Send a message from every core, which a commit taken for such a slot would hold
+      for (int c = 0; c < CORES; c++)
+        cores.send(c, c % model.slots, 1 + c % 8);
+      drain(300, "errors");
     end else begin
       $display("errors: SLOTS_PER_CORE is 8, so no slot lies above it");
     end
@@ -905,6 +956,31 @@ module ntx_tb;
     step(30);
     cfg_read(16'h000, value);
 
+    $display("reset: reset with writes in flight at every port");
+    sender.order_check = 1;
+    for (int round = 0; round < 4; round++) begin
+      mesh_stop.hold = 0;
+      mesh_stop.spread = 0;
+      set_order(6, 100);
+      cores.backlog = 18;
+      cores.mode = ntx_core_model::WORKLOAD;
+      step(60 + 3 * round);
+      reset_ntx(4 + round, round % 2);
+      cores.mode = ntx_core_model::OFF;
+      wait_reset_done();
+
+      // Commit every slot ahead of its words, so that a word marked by a stale request shows
+      set_order(1, 100);
+      for (int c = 0; c < CORES; c++)
+        for (int t = 0; t < model.slots; t++) begin
+          cores.push(c, COMMIT, t, 7, random64());
+          cores.write_words(c, t, 8);
+        end
+      drain(1500, "reset");
+      for (int c = 0; c < CORES; c++)
+        check_errors(c, 0);
+    end
+
     $display("reset: traffic after reset");
     set_order(4, 90);
     mesh_stop.spread = 3;
@@ -1078,6 +1154,123 @@ module ntx_tb;
     drain(1500, "starve");
   endtask
 
+  // Find a slot and word of core c in bank k
+  task automatic bank_word(input int c, input int k, output int s, output int w);
+    s = -1;
+    w = 0;
+    for (int t = 0; t < model.slots; t++)
+      for (int v = 0; v < 8; v++)
+        if (s < 0 && cores.bank(c, t, v) == k) begin
+          s = t;
+          w = v;
+        end
+    if (s < 0)
+      fail($sformatf("core %0d has no word in bank %0d", c, k));
+  endtask
+
+  task automatic test_bank_storm();
+    int s [CORES];
+    int w [CORES];
+    int start;
+    $display("slots: every port writes to one bank in the same cycle, for each bank in turn");
+    set_order(1, 100);
+    mesh_stop.loop = 5;
+    for (int k = 0; k < 32; k++) begin
+      start = cycle + 4;
+      for (int c = 0; c < CORES; c++) begin
+        bank_word(c, k % 16, s[c], w[c]);
+        cores.push(c, WRITE, s[c], w[c], random64(), 0, start);
+        cores.push(c, WRITE, s[c], w[c] ^ 1, random64(), 0, start + 1 + k / 16);
+      end
+      wait_quiet(300, "slots");
+      for (int c = 0; c < CORES; c++)
+        for (int v = 0; v < 8; v++)
+          if (v != w[c] && v != (w[c] ^ 1))
+            cores.push(c, WRITE, s[c], v, random64());
+      for (int c = 0; c < CORES; c++)
+        cores.push(c, COMMIT, s[c], 7, random64());
+      drain(400, "slots");
+    end
+  endtask
+
+  task automatic test_commit_first();
+    int order [CORES][8];
+    int length [CORES];
+    int ahead [CORES];
+    int s;
+    int start;
+    $display("slots: commits ahead of their words, every slot and length in every core");
+    set_order(1, 100);
+    mesh_stop.loop = 5;
+    for (int k = 0; k < 8 * model.slots; k++) begin
+      s = k % model.slots;
+      for (int c = 0; c < CORES; c++) begin
+        length[c] = 1 + (k / model.slots + c) % 8;
+        ahead[c] = below(length[c]);
+
+        // Shuffle the words and store some of them
+        for (int w = 0; w < 8; w++)
+          order[c][w] = w;
+        for (int i = length[c] - 1; i > 0; i--) begin
+          int j;
+          int held;
+          j = below(i + 1);
+          held = order[c][i];
+          order[c][i] = order[c][j];
+          order[c][j] = held;
+        end
+        for (int i = 0; i < ahead[c]; i++)
+          cores.push(c, WRITE, s, order[c][i], random64());
+      end
+      wait_quiet(200, "slots");
+
+      // Commit one core at a time, so that the egress is free to take a message that is not complete
+      start = cycle + 2;
+      for (int c = 0; c < CORES; c++)
+        cores.push(c, COMMIT, s, length[c] - 1, random64(), 0, start + 3 * c);
+      wait_quiet(200, "slots");
+      step(10);
+
+      // Store the rest
+      for (int c = 0; c < CORES; c++)
+        for (int i = ahead[c]; i < length[c]; i++)
+          cores.push(c, WRITE, s, order[c][i], random64());
+      drain(400, "slots");
+    end
+    $display("slots: %0d core messages out", model.core_messages);
+  endtask
+
+  task automatic test_returns();
+    int blocker [CORES];
+    int seen_before;
+    $display("returns: squashed messages dropped behind a blocked queue head, in every core");
+    set_order(1, 100);
+    mesh_stop.loop = 5;
+    for (int round = 0; round < 6; round++) begin
+      // Queue a head without words, then commit and squash every other slot behind it
+      for (int c = 0; c < CORES; c++) begin
+        blocker[c] = (c + 3 * round) % model.slots;
+        cores.push(c, COMMIT, blocker[c], below(8), random64());
+        for (int i = 1; i < model.slots; i++)
+          cores.push(c, COMMIT, (blocker[c] + i) % model.slots, below(8), random64());
+        for (int i = 1; i < model.slots; i++)
+          cores.push(c, SQUASH, (blocker[c] + i) % model.slots, 0, random64());
+      end
+      seen_before = model.returns_seen;
+      wait_quiet(400, "returns");
+      step(20);
+      if (model.returns_seen != seen_before)
+        fail($sformatf("returns: %0d slots returned behind a blocked queue head", model.returns_seen - seen_before));
+
+      // Squash the head, so that every core returns two slots for each of its messages
+      for (int c = 0; c < CORES; c++)
+        cores.push(c, SQUASH, blocker[c], 0, random64());
+      drain(400, "returns");
+      $display("returns: round %0d, %0d returns with a known due cycle so far", round, model.timed_returns);
+    end
+    expect_register(16'h00C, 32'(6 * CORES * model.slots), "DROP_COUNT");
+  endtask
+
   // Run
 
   initial begin
@@ -1137,6 +1330,11 @@ module ntx_tb;
       "credits":  test_credits();
       "free":     test_free();
       "starve":   test_starve();
+      "slots": begin
+        test_commit_first();
+        test_bank_storm();
+        test_returns();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
