@@ -61,7 +61,7 @@ signoff-early: $(PLACE_DIR)/$(DESIGN).place.def
 CI_CORES ?= 8
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) eq EQ_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v
 	$(MAKE) scan-shift vt-census LAST_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v LAST_DEF=$(PLACE_DIR)/$(DESIGN).place.def

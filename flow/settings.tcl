@@ -105,5 +105,8 @@ set scan_flop_pattern {SDFH*_ASAP7_75t_*}
 set plain_flop_pattern {DFFHQNx*_ASAP7_75t_*}
 
 # At a target density of 0.5 rather than 0.6, the first placement left 13,300 tracks of global route
-# overflow instead of 36,700 and its worst east-west cut fell from 80% to 74%, for 10 ps of slack.
-set place_density 0.50
+# overflow instead of 36,700 and its worst east-west cut fell from 80% to 74%, for 10 ps of slack. At 0.5
+# the placer still left the ends of the south band empty and the global route after the clock tree one
+# track short near the configuration pins. At 0.45 it spreads the cells into the ends and routes without
+# overflow, for about the same slack at global route.
+set place_density 0.45
