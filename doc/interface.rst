@@ -153,6 +153,10 @@ slot's number on ``core_free_slot``. It owes exactly one return:
   been issued) or has been dropped at the queue head;
 * for each squash, dropped ones included, once the slot is FREE.
 
+No return of a slot is on the pins before the head flit of a message that
+the slot still holds, so a returned slot's message is already on its way to
+the mesh stop.
+
 A squash of a FREE slot is returned as well. Both returns owed for one slot
 are delivered, as two pulses. Returns are delivered one a cycle in each core,
 in round-robin order over the slots, so a return can be late by up to

@@ -236,8 +236,9 @@ owed returns give two pulses. With 8 slots a core has at most 16 returns
 pending, which is why a return can wait up to 15 cycles.
 
 A freed slot can't be written again before the read of its tail has
-finished. The return pulse leaves a cycle after the tail read is issued, and
-the earliest new write of that slot reaches its SRAM several cycles later.
+finished. The return pulse is registered a cycle after the tail read is
+issued and reaches the pins with the head flit, and the earliest new write of
+that slot reaches its SRAM several cycles later.
 
 Errors
 ~~~~~~
@@ -856,8 +857,10 @@ and ``BENCH PASS`` or ``BENCH FAIL``.
        loop 5 and 12 credits. The run prints ``FIGURE cycles_per_message``
        (at most 2.0) and gives the activity for power.
    * - ``+test=latency``
-     - commits after stored words and right behind a back-to-back
-       eight-word burst. The run prints the larger latency as
+     - commits after stored words, right behind a back-to-back eight-word
+       burst, on every slot of every port, and with each port's last word
+       in one bank just ahead of its neighbour's. The run prints the
+       largest latency as
        ``FIGURE uncontended_commit_latency_cycles`` (at most 8, limit 9).
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - legal random traffic with words out of order, early commits and
@@ -879,11 +882,17 @@ and ``BENCH PASS`` or ``BENCH FAIL``.
      - one flit a cycle with loop 5 and 12 credits, and the rate with loop
        6
    * - ``+test=free``
-     - two slots of one core freed in one cycle, and a squash racing a
-       departing message with its two returns
+     - two slots of one core freed in one cycle, a squash racing a
+       departing message with its two returns on every core, and a squash
+       right behind the commit on every slot
    * - ``+test=starve``
      - two ports rewriting one bank every second cycle against a third,
        whose write must be stored and whose commit must leave
+   * - ``+test=slots``
+     - every port writing to one bank in the same cycle, for each bank in
+       turn, commits of every slot and length ahead of their words, and
+       squashed messages dropped behind a blocked queue head, with each
+       return timed against the cycle it falls due
 
 The other checks are these:
 

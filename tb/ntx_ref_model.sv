@@ -40,7 +40,6 @@ class ntx_ref_model;
   int owed [CORES][8];
   int optional_returns [CORES][8];
   int squashes [CORES][8];
-  int early_deadline [CORES][8];
   int late_deadline [CORES][8];
   bit slot_sent [CORES][8];
 
@@ -126,7 +125,6 @@ class ntx_ref_model;
         owed[c][s] = 0;
         optional_returns[c][s] = 0;
         squashes[c][s] = 0;
-        early_deadline[c][s] = -1;
         late_deadline[c][s] = -1;
         returns[c][s].delete();
         served[c][s] = 8'h00;
@@ -416,17 +414,15 @@ class ntx_ref_model;
     end
     owed[c][s]--;
     return_order(c, s);
-    if (state[c][s] == COMMITTED && !msg_sent[current[c][s]] && early_deadline[c][s] < 0)
-      early_deadline[c][s] = cycle + 3;
+
+    // Fail a return that shows before the head flit. The slot is free only from the cycle after
+    // its tail read, one cycle before the head flit, and the return pin is registered.
+    if (state[c][s] == COMMITTED && !msg_complete[current[c][s]])
+      fail($sformatf("core %0d slot %0d returned while its message still waits for words", c, s));
+    else if (state[c][s] == COMMITTED)
+      fail($sformatf("core %0d slot %0d was returned before its message left", c, s));
     if (owed[c][s] == 0) begin
       late_deadline[c][s] = -1;
-      // The core may reuse the slot before the head flit shows
-      if (state[c][s] == COMMITTED && msg_complete[current[c][s]]) begin
-        state[c][s] = OPEN;
-        mask[c][s] = 8'h00;
-      end else if (state[c][s] == COMMITTED) begin
-        fail($sformatf("core %0d slot %0d returned while its message still waits for words", c, s));
-      end
       if (state[c][s] == DROPPING) begin
         state[c][s] = OPEN;
         drops_done++;
@@ -449,10 +445,6 @@ class ntx_ref_model;
     end
     for (int c = 0; c < CORES; c++)
       for (int s = 0; s < 8; s++) begin
-        if (early_deadline[c][s] >= 0 && cycle > early_deadline[c][s]) begin
-          fail($sformatf("core %0d slot %0d was returned more than 3 cycles before its message left", c, s));
-          early_deadline[c][s] = -1;
-        end
         if (late_deadline[c][s] >= 0 && cycle > late_deadline[c][s]) begin
           fail($sformatf("core %0d slot %0d return is more than %0d cycles late", c, s, 2 * slots + 2));
           late_deadline[c][s] = -1;
@@ -546,7 +538,6 @@ class ntx_ref_model;
       state[c][s] = OPEN;
       mask[c][s] = 8'h00;
     end
-    early_deadline[c][s] = -1;
     if (current[c][s] == id && owed[c][s] > 0 && squashes[c][s] == 0)
       late_deadline[c][s] = cycle + 2 * slots + 2;
   endfunction

@@ -567,6 +567,48 @@ module ntx_tb;
           $display("latency: core %0d slot %0d one-word message: %0d cycles", c, t, latency);
       end
     end
+    // Store each port's word in bank k just ahead of its commit, the ports in turn, so that
+    // every arbiter grants each port right after its neighbour
+    $display("latency: last word in each bank from each port in turn, ports rising and falling");
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 16; k++) begin
+        int slot [CORES];
+        int last [CORES];
+        int ids [CORES];
+        int start;
+        for (int c = 0; c < CORES; c++) begin
+          last[c] = 8;
+          for (int t = 0; t < model.slots; t++) begin
+            int w;
+            w = (k - cores.bank(c, t, 0) + 16) % 16;
+            if (w < last[c]) begin
+              slot[c] = t;
+              last[c] = w;
+            end
+          end
+          for (int w = 0; w < last[c]; w++)
+            cores.push(c, WRITE, slot[c], w, random64());
+        end
+        wait_quiet(200, "latency");
+        start = cycle + 2;
+        for (int i = 0; i < CORES; i++) begin
+          int c;
+          c = pass ? CORES - 1 - i : i;
+          cores.push(c, WRITE, slot[c], last[c], random64(), 0, start + 3 * i);
+          cores.push(c, COMMIT, slot[c], last[c], 64'h0, 0, start + 3 * i + 1);
+        end
+        wait_quiet(200, "latency");
+        for (int c = 0; c < CORES; c++)
+          ids[c] = model.last_id[c];
+        drain(200, "latency");
+        for (int c = 0; c < CORES; c++) begin
+          latency = model.msg_head_cycle[ids[c]] - model.msg_commit_cycle[ids[c]];
+          if (latency > worst)
+            worst = latency;
+          if (latency > 8)
+            $display("latency: core %0d, last word in bank %0d: %0d cycles", c, k, latency);
+        end
+      end
     $display("FIGURE uncontended_commit_latency_cycles %0d", worst);
     if (worst > 8)
       fail($sformatf("uncontended commit latency %0d cycles, the bound is 8", worst));
@@ -1065,15 +1107,29 @@ module ntx_tb;
       end
       drain(300, "free");
     end
-    $display("free: squash racing the message on its way out");
-    for (int d = 0; d < 14; d++) begin
-      for (int c = 8; c < 12; c++)
-        for (int w = 0; w < 8; w++)
-          cores.push(c, WRITE, 1, w, random64());
+    $display("free: squash racing the message on its way out, four cores at a time");
+    for (int first = 0; first < CORES; first += 4)
+      for (int d = 0; d < 14; d++) begin
+        for (int c = first; c < first + 4; c++)
+          for (int w = 0; w < 8; w++)
+            cores.push(c, WRITE, 1, w, random64());
+        wait_quiet(200, "free");
+        for (int c = first; c < first + 4; c++) begin
+          cores.push(c, COMMIT, 1, 7, random64(), 0, cycle + 2);
+          cores.push(c, SQUASH, 1, 0, random64(), 0, cycle + 2 + d + (c - first));
+        end
+        drain(300, "free");
+      end
+    $display("free: squash right behind the commit, on every slot of every core");
+    for (int s = 0; s < model.slots; s++) begin
+      int start;
+      for (int c = 0; c < CORES; c++)
+        cores.write_words(c, s, 8);
       wait_quiet(200, "free");
-      for (int c = 8; c < 12; c++) begin
-        cores.push(c, COMMIT, 1, 7, random64(), 0, cycle + 2);
-        cores.push(c, SQUASH, 1, 0, random64(), 0, cycle + 2 + d + (c - 8));
+      start = cycle + 2;
+      for (int c = 0; c < CORES; c++) begin
+        cores.push(c, COMMIT, s, 7, random64(), 0, start);
+        cores.push(c, SQUASH, s, 0, random64(), 0, start + 1);
       end
       drain(300, "free");
     end
