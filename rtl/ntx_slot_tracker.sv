@@ -44,6 +44,20 @@ module ntx_slot_tracker #(
     return (pointer == LAST_POINTER) ? '0 : pointer + 1'b1;
   endfunction
 
+  // Read past the last slot as zero. Only a power-up state that reset clears holds such an index, and a
+  // read past the end would leave the reference and the netlist free to differ there.
+  function automatic logic slot_flag(input logic [SLOTS-1:0] flags, input logic [2:0] slot);
+    logic [7:0] padded;
+    padded = 8'(flags);
+    return padded[slot];
+  endfunction
+
+  function automatic logic [2:0] slot_field(input logic [SLOTS-1:0][2:0] fields, input logic [2:0] slot);
+    logic [7:0][2:0] padded;
+    padded = 24'(fields);
+    return padded[slot];
+  endfunction
+
   function automatic logic covers(input logic [7:0] words, input logic [2:0] last);
     logic result;
     result = 1'b1;
@@ -130,7 +144,7 @@ module ntx_slot_tracker #(
   logic pop;
 
   assign commit_taken = op_commit & commit_allowed;
-  assign head_drop = (queue_count != '0) & ~pick & squashed[head_slot];
+  assign head_drop = (queue_count != '0) & ~pick & slot_flag(squashed, head_slot);
   assign pop = pick | head_drop;
   assign queue_count_popped = queue_count - COUNT_WIDTH'(pop);
   assign queue_count_pushed = pop ? queue_count : queue_count + 1'b1;
@@ -285,7 +299,7 @@ module ntx_slot_tracker #(
   logic             head_from_commit;
   logic             queued_ready;
 
-  assign following_slot = queue[next_pointer(queue_head)];
+  assign following_slot = slot_field(queue, 3'(next_pointer(queue_head)));
   assign queue_empty_next = (queue_count_popped == '0);
   assign head_from_commit = commit_taken & queue_empty_next;
 
@@ -297,7 +311,7 @@ module ntx_slot_tracker #(
     end
   end
 
-  assign queued_ready = pop ? slot_ready[following_slot] : slot_ready[head_slot];
+  assign queued_ready = pop ? slot_flag(slot_ready, following_slot) : slot_flag(slot_ready, head_slot);
 
   function automatic logic [3:0] skew(input logic [2:0] slot);
     return 4'(CORE) + {slot[2:1], 2'b00} + {slot[0], 3'b000};
@@ -320,7 +334,7 @@ module ntx_slot_tracker #(
       head_skew <= skew(op_slot);
     end else if (pop) begin
       head_slot <= following_slot;
-      head_last <= last[following_slot];
+      head_last <= slot_field(last, following_slot);
       head_skew <= skew(following_slot);
     end
   end
