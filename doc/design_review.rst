@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row is a fault that a review showed with a concrete failing case (R1 to
-R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 and C7
+R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 to C8
 from the protocol models and the design's own runs), with its fix and the run
 that covers it.
 
@@ -180,3 +180,12 @@ that covers it.
      - The interface now states 12 flits in any 13 cycles (2.17 cycles a
        message), derived from the credit loop, and the run's window is 13.
      - ``+test=credits``
+   * - C8
+     - With six slots a core, the tracker read its commit queue, ready,
+       squash and last-word arrays with three-bit slot numbers. A number
+       past the last slot, which only a power-up state before reset holds,
+       read x in simulation and any value in the netlist, and equivalence
+       of the synthesized netlist ended without an answer.
+     - minor
+     - Those reads return zero past the last slot.
+     - equivalence of the synthesized and the placed netlist (CI), run p04

@@ -89,3 +89,13 @@ macros. The records beside this table give the cause and the fix.
      - not run
      - not measured
      - `s04 and p03 <p03_parallel_scheduler.rst>`_
+   * - p04
+     - detailed route, ECO and GDS (netlist of p03)
+     - 64,526 placed
+     - +48.6 after ECO (+15.1 placed)
+     - 0 after ECO
+     - +7.2 (FF)
+     - 0 (after the tree)
+     - 1 marker after routing, 0 after ECO
+     - not measured
+     - `p04: first route <p04_first_route.rst>`_

@@ -17,3 +17,9 @@ sdc = ["constraints/mynah_ntx.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["reset_sync.first_stage"]
+reason = "The reset pin is asynchronous to both clocks. Its two-stage synchronizer on the clock mux output asserts and releases the block's reset in the selected clock's domain, in func and in shift."
