@@ -23,3 +23,9 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["reset_sync.first_stage"]
 reason = "The reset pin is asynchronous to both clocks. Its two-stage synchronizer on the clock mux output asserts and releases the block's reset in the selected clock's domain, in func and in shift."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flip-flops are swapped in after the floorplan and the chains stitched after placement, so the RTL and the synthesized netlist tie scan_out low and leave scan_in unread."
