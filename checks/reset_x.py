@@ -17,7 +17,7 @@ def main():
     os.chdir(ROOT)
     design = json.loads(Path("design.json").read_text())
     chosen = os.environ.get("RESET_X_FILES", "").split()
-    work_dir = Path(setting("RESET_X_DIR", "build/checks/reset_x"))
+    work_dir = Path(setting("RESET_X_DIR", "build/checks/reset_x")).resolve()
     timeout_s = float(setting("RESET_X_TIMEOUT_S", "1800"))
 
     # The bench drives the first clock and an active-low asynchronous reset by these names.

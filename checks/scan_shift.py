@@ -148,7 +148,7 @@ def main():
     os.chdir(ROOT)
     netlist = Path(setting("SCAN_NETLIST", "build/place/mynah_ntx.place.v"))
     report = Path(setting("SCAN_CHAINS", "build/place/scan_chains.rpt"))
-    work_dir = Path(setting("SCAN_DIR", "build/checks/scan_shift"))
+    work_dir = Path(setting("SCAN_DIR", "build/checks/scan_shift")).resolve()
     timeout_s = float(setting("SCAN_TIMEOUT_S", "1800"))
     for path in [netlist, report, *map(Path, MACRO_MODELS)]:
         if not path.is_file():
