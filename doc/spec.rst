@@ -490,11 +490,49 @@ H is rounded to whole rows of 0.27 um and W to whole sites of 0.054 um.
        0.029 um2 every 25 um in every row, and at the macro edges)
 
 With these estimates the three areas add up to about 12,500 um2, so the core
-is about 28,400 um2, H about 75.4 um and W about 377 um. The first floorplan
-takes 376 x 75 um, which leaves 0.44 x 28,200 - 3,745 = 8,660 um2 for cells
-and taps, or 0.157 um2 for each of 55,000 placed cells. The figures below use
-376 x 75 um until the first placement. The outline is frozen at RTL freeze
-from the measured rev A area and does not change for rev B.
+is about 28,400 um2, H about 75.4 um and W about 377 um. The figures below
+were first worked out for 376 x 75 um. Until RTL freeze the floorplan
+stage sized the core from the synthesized cell area with 6% for repair,
+which gave 295 rows by 7,375 sites (398.25 x 79.65 um) for the layouts of
+runs p04 and r01.
+
+RTL freeze and the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of rev A is frozen from run r01, the first layout to reach GDS and a
+whole sign-off. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, recorded in ``runs/``.
+
+The outline is derived from r01's routed layout, where the clock tree, hold
+and timing repair have added their cells. The floorplan check measured 46.5%
+of the 31,720.6 um2 core, so cells, taps and macros take about 14,750 um2:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Core area at 44%
+     - 14,750 / 0.44
+     - 33,523 um2
+   * - Core height
+     - sqrt(33,523 / 5), in rows of 0.27 um
+     - 303 rows, 81.81 um
+   * - Core width
+     - 5 x 81.81 um, in sites of 0.054 um
+     - 7,575 sites, 409.05 um
+   * - Utilization
+     - 14,750 / (409.05 x 81.81)
+     - 44.1%
+   * - Die
+     - core and 1.08 um on each side
+     - 411.21 x 83.97 um
+
+Rev A's next layout and rev B take this outline, with the pins, macros and
+power grid placed in it as described below. Rev B's 4,000 or so CRC cells
+add about 1.2 points of utilization.
 
 Macro band
 ~~~~~~~~~~
@@ -651,7 +689,10 @@ The standard cells are fed by M1 followpins along the rows. Straps run on M8
 rails where they cross. Each SRAM has its supply pins on M4, as horizontal
 rails across the macro, and a macro grid joins them to the M8 straps through
 via stacks. The M9 straps are the block's supply pins for both VDD and VSS.
-Signals do not use M8 or M9.
+Signals do not use M8 or M9. The M8 and M9 straps are 0.64 um wide, because
+the pads of a via stack take the width of the straps that it joins, and the
+sign-off deck allows M6 and M7 shapes no wider than that across their
+direction (run r01 broke the rule with 0.8 um straps).
 
 The static IR drop may be at most 3% of the supply on each rail. Sign-off
 assumes 1.5 mW for each SRAM on top of its Liberty power (which is about

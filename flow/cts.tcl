@@ -67,23 +67,60 @@ if {[dict size $sram_gates] != 2 * $bank_count} {
     error "found [dict size $sram_gates] SRAM clock gates, expected [expr {2 * $bank_count}]"
 }
 
-# Put a buffer behind each input that meets logic other than registers and buffers, because sign-off
-# wants a buffer or a pad at each port that switches.
+# Put a buffer between each signal port and the logic, because sign-off wants a buffer or a pad at each
+# port that switches. An input gets one unless only buffers or inverters read it, and an output unless a
+# buffer or inverter drives it alone. Flip-flops count as logic here, so the reset pin and the chains'
+# last flip-flops, which also feed the function, get one too.
+proc is_buffer {master} {
+    regexp {^(BUF|HB|INV)} [$master getName]
+}
 set port_buffer_count 0
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set meets_logic 0
-    foreach iterm [net_loads $net] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
-            set meets_logic 1
+    set name [regsub -all {\W} [$bterm getName] _]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set meets_logic 0
+        foreach iterm [net_loads $net] {
+            if {![is_buffer [[$iterm getInst] getMaster]]} {
+                set meets_logic 1
+            }
         }
-    }
-    if {$meets_logic} {
-        set name [regsub -all {\W} [$bterm getName] _]
-        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+        if {$meets_logic} {
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+            incr port_buffer_count
+        }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set driven_alone [expr {[llength [$net getITerms]] == 1}]
+        set driver_is_buffer 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [is_buffer [[$iterm getInst] getMaster]]} {
+                set driver_is_buffer 1
+            }
+        }
+        if {$driven_alone && $driver_is_buffer} continue
+
+        # Move the port onto a net of its own behind a new buffer placed at the port
+        set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port]
+        set port_net [odb::dbNet_create $block ${name}_port]
+        $bterm disconnect
+        $bterm connect $port_net
+        foreach iterm [$buffer getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getIoType] eq "INPUT"} {
+                $iterm connect $net
+            } else {
+                $iterm connect $port_net
+            }
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+        $buffer setLocation [$pin_box xMin] $y
+        $buffer setPlacementStatus PLACED
         incr port_buffer_count
     }
 }

@@ -35,8 +35,8 @@ proc measure {label} {
 set_thread_count $route_thread_count
 lassign [measure before] setup hold limit_count markers
 
-# Leave a clean database as it is.
-if {$setup >= 0 && $hold >= 0 && $limit_count == 0 && $markers == 0} {
+# Leave a clean database as it is, with hold judged against the repair margin.
+if {$setup >= 0 && $hold >= $hold_margin && $limit_count == 0 && $markers == 0} {
     puts "ECO: nothing to mend"
 } else {
     # Repair on the extracted wires with the fillers out, inside an incremental global route, so that

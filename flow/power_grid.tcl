@@ -13,7 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Give every SRAM and every channel a VDD and a VSS strap on M9 near its centre, one set each, repeated
 # with the macro pairs. Each SRAM is then fed from straight above, and no channel row lacks a feed.
 set pair_pitch_um [expr {$pair_pitch / double($dbu)}]
-set m9_width 0.8
+# The deck allows M6 and M7 no wider than 0.64 um across their direction, and the pads of a via stack
+# take the width of the straps that it joins, so no strap of the grid is wider.
+set m9_width 0.64
 set m9_gap 2.7
 foreach centre [list [expr {$macro_width / 2}] [expr {$pair_pitch_um / 2}] [expr {$pair_pitch_um - $macro_width / 2}]] {
     add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $pair_pitch_um -starts_with POWER \
@@ -30,7 +32,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 # stacks of every rail that they cover.
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.0 -offset 1.2
-add_pdn_stripe -grid sram -layer M8 -width 0.8 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M8 -width $m9_width -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

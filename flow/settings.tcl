@@ -58,7 +58,9 @@ set clock_slew_target 70
 # The tree's nets keep the default width and spacing, since the wider rules cost tracks at the crowded
 # middle of the strip, and the kit's sign-off judges no crosstalk.
 set clock_ndr none
-set hold_margin 5
+# Sign-off's extraction read up to 5.5 ps less hold at the fast corner than the flow's own in run r01, where
+# four input paths into the ports missed by up to 4.9 ps, so every repair leaves 15 ps.
+set hold_margin 15
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set budgeted_ports {core_* mesh_* cfg_*}
 set slvt_share_limit 0.28
