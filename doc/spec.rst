@@ -530,8 +530,9 @@ of the 31,720.6 um2 core, so cells, taps and macros take about 14,750 um2:
      - core and 1.08 um on each side
      - 411.21 x 83.97 um
 
-Rev A's next layout and rev B take this outline, with the pins, macros and
-power grid placed in it as described below. Rev B's 4,000 or so CRC cells
+Run r02 repeats r01 on the same outline with the sign-off fixes of the flow.
+The layouts after it, of rev A and of rev B, take the frozen outline, with the
+pins, macros and power grid placed in it as described below. Rev B's 4,000 or so CRC cells
 add about 1.2 points of utilization.
 
 Macro band
