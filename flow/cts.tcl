@@ -102,9 +102,15 @@ foreach bterm [$block getBTerms] {
         }
         if {$driven_alone && $driver_is_buffer} continue
 
-        # Move the port onto a net of its own behind a new buffer placed at the port
+        # Move the port onto a net of its own behind a new buffer placed at the port. The port's net keeps
+        # the port's name, so that the netlist, the parasitics and the constraints agree on it.
         set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port]
-        set port_net [odb::dbNet_create $block ${name}_port]
+        if {[$net getName] eq [$bterm getName]} {
+            $net rename ${name}_port_driver
+            set port_net [odb::dbNet_create $block [$bterm getName]]
+        } else {
+            set port_net [odb::dbNet_create $block ${name}_port]
+        }
         $bterm disconnect
         $bterm connect $port_net
         foreach iterm [$buffer getITerms] {
