@@ -89,7 +89,7 @@ foreach bterm [$block getBTerms] {
             }
         }
         if {$meets_logic} {
-            insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port_net
             incr port_buffer_count
         }
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
@@ -103,13 +103,14 @@ foreach bterm [$block getBTerms] {
         if {$driven_alone && $driver_is_buffer} continue
 
         # Move the port onto a net of its own behind a new buffer placed at the port. The port's net keeps
-        # the port's name, so that the netlist, the parasitics and the constraints agree on it.
+        # the port's name, so that the netlist, the parasitics and the constraints agree on it, and no net
+        # takes the name of an instance, which a netlist can't hold.
         set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port]
         if {[$net getName] eq [$bterm getName]} {
-            $net rename ${name}_port_driver
+            $net rename ${name}_driver
             set port_net [odb::dbNet_create $block [$bterm getName]]
         } else {
-            set port_net [odb::dbNet_create $block ${name}_port]
+            set port_net [odb::dbNet_create $block ${name}_port_net]
         }
         $bterm disconnect
         $bterm connect $port_net
