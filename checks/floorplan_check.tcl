@@ -334,18 +334,30 @@ check "grid: supply pins on $supply_pin_layer" {[llength $supply_pins] > 0 && [l
 # no signal wire or pin outside the signal layers
 set low [[$tech findLayer $least_signal_layer] getRoutingLevel]
 set high [[$tech findLayer $most_signal_layer] getRoutingLevel]
+# Read the layers from the DEF's regular nets, since the database gives no list of a wire's shapes.
 set wire_faults {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && ([$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high)} {
-            lappend wire_faults [$net getName]
+set def_channel [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $def_channel line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS\s+\d+} $line]
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    regexp {^\s*-\s+(\S+)} $line -> net_name
+
+    # A statement with one point and a via name places a via from its layer to the next one up.
+    foreach {match layer_name after} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+\([^)]*\)\s*(\S*)} $line] {
+        set layer [$tech findLayer $layer_name]
+        set is_via [expr {$after ne "" && $after ne "RECT" && $after ne ";" && ![string match (* $after]}]
+        set level [expr {$layer eq "NULL" ? -1 : [$layer getRoutingLevel]}]
+        if {$is_via ? ($level < $low - 1 || $level > $high - 1) : ($level < $low || $level > $high)} {
+            lappend wire_faults $net_name
         }
     }
 }
+close $def_channel
 check "routing: signal wires on $least_signal_layer to $most_signal_layer" {[llength $wire_faults] == 0} [lrange $wire_faults 0 4]
 
 # Repair puts buffers and inverter pairs on chain and enable nets, so the traces below pass through them.

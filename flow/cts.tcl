@@ -70,7 +70,8 @@ if {[dict size $sram_gates] != 2 * $bank_count} {
 # Put a buffer between each signal port and the logic, because sign-off wants a buffer or a pad at each
 # port that switches. An input gets one unless only buffers or inverters read it, and an output unless a
 # buffer or inverter drives it alone. Flip-flops count as logic here, so the reset pin and the chains'
-# last flip-flops, which also feed the function, get one too.
+# last flip-flops, which also feed the function, get one too. Timing repair would take the buffers out
+# again, as it did on the reset pin in run r02, so they are kept from it.
 proc is_buffer {master} {
     regexp {^(BUF|HB|INV)} [$master getName]
 }
@@ -90,6 +91,9 @@ foreach bterm [$block getBTerms] {
         }
         if {$meets_logic} {
             insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port_net
+            foreach iterm [$net getITerms] {
+                [$iterm getInst] setDoNotTouch 1
+            }
             incr port_buffer_count
         }
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
@@ -128,6 +132,7 @@ foreach bterm [$block getBTerms] {
         set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
         $buffer setLocation [$pin_box xMin] $y
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         incr port_buffer_count
     }
 }
