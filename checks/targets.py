@@ -20,6 +20,7 @@ ROOT = Path(__file__).resolve().parent.parent
 PORT_OFFSET_LIMIT_PS = 30.0
 CYCLES_PER_MESSAGE_LIMIT = 2.0
 COMMIT_LATENCY_LIMIT = 9
+IR_BLOCK_SHARE_PCT = 1.0
 FLOORPLAN_TIMEOUT_S = 900
 
 rows = []
@@ -153,6 +154,26 @@ def bench_rows(sources):
         latency is not None and latency <= COMMIT_LATENCY_LIMIT)
 
 
+# The locked limit of 3% covers the drop from the bumps to the cells, and the specification gives the block
+# 1% of it, which the sign-off configuration can't tighten because the locked file sets the limit.
+def ir_rows(sources):
+    target = "Static IR drop, block share"
+    limit = f"at most {IR_BLOCK_SHARE_PCT:g}%"
+    drops = []
+    for source in sources:
+        path = Path(source)
+        if path.suffix != ".json" or not path.is_file():
+            continue
+        value = json.loads(path.read_text()).get("figures", {}).get("ir_drop_pct")
+        if value is not None:
+            drops.append(float(value))
+    if not drops:
+        row(target, limit, "missing", " ".join(sources), False)
+        return
+    worst = max(drops)
+    row(target, limit, f"{worst:.2f}%", " ".join(sources), worst <= IR_BLOCK_SHARE_PCT)
+
+
 def main():
     os.chdir(ROOT)
     layouts = os.environ.get("TARGETS_DEF", "build/place/mynah_ntx.place.def").split()
@@ -160,6 +181,7 @@ def main():
     floorplan_rows(layouts[0])
     clock_tree_rows(os.environ.get("TARGETS_CLOCK_TREE", "build/cts/clock_tree.rpt"))
     bench_rows(os.environ.get("TARGETS_FIGURES", "build/signoff/mynah_ntx/report.json").split())
+    ir_rows(os.environ.get("TARGETS_FIGURES", "build/signoff/mynah_ntx/report.json").split())
 
     # print the table
     headings = ("Target", "Limit", "Measured", "Source", "Result")

@@ -721,7 +721,10 @@ between the two levels.
      - 21 mV
 
 The block's sign-off, which feeds each rail over its M9 pins, must show at
-most 1% on each rail, so its configuration tightens the IR limit to 1%.
+most 1% on each rail. The locked sign-off limit is the whole 3%, and the
+configuration can't tighten a limit that the locked file sets, so the
+project's targets check holds sign-off's figure to 1%. Run r01 measured
+2.06% (14.5 mV), which is open.
 
 Timing budgets
 --------------
