@@ -99,3 +99,47 @@ macros. The records beside this table give the cause and the fix.
      - 1 marker after routing, 0 after ECO
      - not measured
      - `p04: first route <p04_first_route.rst>`_
+   * - r01
+     - whole sign-off: FAIL on electrical, slack, drc, record
+     - 58,762 synth, 73,769 final
+     - +77.6 (sign-off, func SS)
+     - 0
+     - -4.9 (sign-off, func FF)
+     - 0
+     - 0 router, 1,521 deck (M6/M7 width)
+     - 10,875
+     - `r01: first full pass <r01_first_full_pass.rst>`_
+   * - r02
+     - sign-off --only: drc and slack pass; electrical, parasitics fail
+     - 74,641 after the tree
+     - +12.3 (flow, SS)
+     - 0
+     - +15.8 (flow, FF); sign-off met
+     - 0
+     - 0 router, 0 deck
+     - not measured
+     - `r02 to r04: sign-off fixes <r02_signoff_fixes.rst>`_
+   * - r03
+     - whole sign-off: stopped after 15 checks passed (lock to LVS), timing not run
+     - 74,641 after the tree
+     - +12.3 (flow, SS)
+     - 0
+     - +15.8 (flow, FF)
+     - 0
+     - 0 router, deck not run
+     - not measured
+     - `r02 to r04: sign-off fixes <r02_signoff_fixes.rst>`_
+   * - r04
+     - sign-off --only --record: FAIL on IR drop alone (3.79%), 23 checks pass, constraint audits not run
+     - 58,762 synth, 74,703 after the tree
+     - +35.0 (sign-off, func SS)
+     - 0
+     - +14.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,316
+     - `r02 to r04: sign-off fixes <r02_signoff_fixes.rst>`_
+
+``runs/signoff.csv`` holds the figures that sign-off's record check compares
+with. It is written by ``signoff run signoff/mynah_ntx.toml --record``, last
+from run r04 with ``--only`` as described in its record.
