@@ -494,7 +494,7 @@ is about 28,400 um2, H about 75.4 um and W about 377 um. The figures below
 were first worked out for 376 x 75 um. Until RTL freeze the floorplan
 stage sized the core from the synthesized cell area with 6% for repair,
 which gave 295 rows by 7,375 sites (398.25 x 79.65 um) for the layouts of
-runs p04 and r01.
+runs p04 and r01 to r04.
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,9 +503,12 @@ The RTL of rev A is frozen from run r01, the first layout to reach GDS and a
 whole sign-off. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, recorded in ``runs/``.
 
-The outline is derived from r01's routed layout, where the clock tree, hold
-and timing repair have added their cells. The floorplan check measured 46.5%
-of the 31,720.6 um2 core, so cells, taps and macros take about 14,750 um2:
+The outline is derived from the routed layout of run r04, the latest, where
+the port buffers, the clock tree, hold and timing repair have added their
+cells (r01, without the port buffers and
+with a 5 ps hold margin, measured 46.5%). The floorplan check measured 47.9%
+of r04's 31,720.6 um2 core, so cells, taps and macros take about
+15,194 um2:
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -515,25 +518,26 @@ of the 31,720.6 um2 core, so cells, taps and macros take about 14,750 um2:
      - Derivation
      - Value
    * - Core area at 44%
-     - 14,750 / 0.44
-     - 33,523 um2
+     - 15,194 / 0.44
+     - 34,532 um2
    * - Core height
-     - sqrt(33,523 / 5), in rows of 0.27 um
-     - 303 rows, 81.81 um
+     - sqrt(34,532 / 5), in rows of 0.27 um
+     - 308 rows, 83.16 um
    * - Core width
-     - 5 x 81.81 um, in sites of 0.054 um
-     - 7,575 sites, 409.05 um
+     - 5 x 83.16 um, in sites of 0.054 um
+     - 7,700 sites, 415.80 um
    * - Utilization
-     - 14,750 / (409.05 x 81.81)
-     - 44.1%
+     - 15,194 / (415.80 x 83.16)
+     - 43.9%
    * - Die
      - core and 1.08 um on each side
-     - 411.21 x 83.97 um
+     - 417.96 x 85.32 um
 
-Run r02 repeats r01 on the same outline with the sign-off fixes of the flow.
-The layouts after it, of rev A and of rev B, take the frozen outline, with the
-pins, macros and power grid placed in it as described below. Rev B's 4,000 or so CRC cells
-add about 1.2 points of utilization.
+Runs r02 to r04 kept r01's derived outline of 398.25 x 79.65 um while the
+flow's fixes were made. The layouts after r04, of rev A and of rev B, take
+the frozen outline, with the pins, macros and power grid placed in it as
+described below. Rev B's 4,000 or so CRC cells add about 1.2 points of
+utilization.
 
 Macro band
 ~~~~~~~~~~
