@@ -71,4 +71,7 @@ The narrower straps mend the width rule but carry less current: the drop
 on VDD rose from 1.99% to 3.79%, worst under the clock leaf buffers in the
 south band. The grid needs more M9 straps at the 0.64 um width, which is
 the next layout change. The scan shift, reset from X and Vt census checks
-passed on r04's final netlist and layout (SLVT 2.7%).
+passed on r04's final netlist and layout (SLVT 2.7%). The targets table
+failed on two rows: the routed utilization of 47.9%, above 44% by more than
+the 3 points allowed, from which the frozen outline is derived, and the IR
+drop against the block's 1% share.
