@@ -978,13 +978,15 @@ specification's limits and goals and is locked. The rev B configuration adds
 a frozen table that compares its outline and pins with rev A's layout. What
 is not met yet is listed with its figure in ``signoff/pending``.
 
-CI runs ``signoff run signoff/mynah_ntx.toml --only lock,design,bench``, the
-flow through global placement, the equivalence check of that flow's netlist,
-``signoff run --early`` on the placed DEF, and the floorplan check. ``make
-signoff`` rebuilds both revisions from a clean checkout to GDS and runs the
-command and the project's own checks. The design is signed off when one such
-run gives ``SIGNOFF PASS`` for both revisions and the project's own checks
-pass.
+CI runs ``signoff run signoff/mynah_ntx.toml --only
+lock,design,bench,coverage,mutants``, the flow through placement with the
+floorplan check, the equivalence check of the placed netlist, the scan shift
+simulation and the Vt census of the placed design, and ``signoff run
+--early`` on the placed DEF. ``make signoff`` rebuilds the block from a
+clean checkout to GDS and runs the command and the project's own checks, for
+rev A now and for rev B once its patch is in. The design is signed off when
+one such run gives ``SIGNOFF PASS`` for both revisions and the project's own
+checks pass.
 
 .. list-table:: Targets and where they are checked
    :header-rows: 1
