@@ -1009,7 +1009,7 @@ checks pass.
      - sign-off goal on ``+test=latency``
    * - Static IR drop per rail
      - 3%, block share 1%
-     - sign-off power and IR drop
+     - sign-off IR drop (3%), targets script (1%)
    * - Signal layers
      - M7 at most
      - sign-off routing
