@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-Mynah-NTX is a hardened ASAP7 block of about 376 x 75 um that you place as a
+Mynah-NTX is a hardened ASAP7 block of 417.96 x 85.32 um (the frozen outline
+of the specification, section "RTL freeze and the frozen outline"; the
+layouts so far are 400.41 x 81.81 um) that you place as a
 strip between a cluster's 16 cores (north) and its mesh stop in the mesh row
 (south). It takes the cores' message stores on its north edge and sends
 flits to the mesh stop on its south edge. This page lists what the block
