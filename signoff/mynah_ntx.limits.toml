@@ -70,3 +70,9 @@ max = 2.0
 [[goal]]
 figure = "bench_max_uncontended_commit_latency_cycles"
 max = 9
+
+# frozen outline: die 417.96 x 85.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 35660
+max = 35661
