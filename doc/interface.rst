@@ -235,8 +235,16 @@ Bits       Field     Meaning
 
 In rev B the tail's ``mesh_side`` carries the CRC-32C (Castagnoli,
 polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final XOR
-0xFFFFFFFF) of words 0 to length - 1, each word taken as eight bytes, least
-significant byte first. Rev A drives zero there.
+0xFFFFFFFF) of words 0 to length - 1 in word order, each word taken as eight
+bytes, least significant byte first. Words at or beyond the length (sent as
+zero) do not enter it. Every message carries the CRC, configuration
+responses too (length 2, words 0 and 1 as given in `Configuration port`_).
+A message of four words or fewer has a tail with no message words, and its
+tail carries the CRC of the head's words. Rev A drives zero there.
+
+For example, a core message of one word 0x0123456789ABCDEF has the CRC
+0x65B0D823, and one of eight words 0x0123456789ABCDEF + w (word w) has
+0x860A6EED.
 
 Credits
 ~~~~~~~

@@ -879,14 +879,55 @@ threshold.
 Rev B
 -----
 
-Rev B adds CRC-32C (Castagnoli) over each message's words 0 to length - 1 into
-the tail flit's sideband, which rev A drives with zero. The polynomial, bit
-order and initial and final values are given in "Mynah-NTX interface", section
-"Flits". The partial CRC of the head's words is computed as the head moves
-from the flit register to the output register, and finished as the tail makes
-the same step. The latency therefore stays 8 cycles. Note that the zero words
-beyond the length must not enter the CRC, so each step depends on the message
-length. ``ID`` reads 0x4E545842.
+Rev B adds CRC-32C (Castagnoli) over each message's words 0 to length - 1
+into the tail flit's sideband, which rev A drives with zero. Every message
+carries it, configuration responses included. The function, its bit order
+and its initial and final values are given in "Mynah-NTX interface", section
+"Flits". ``ID`` reads 0x4E545842.
+
+CRC step
+~~~~~~~~
+
+The CRC is computed as the flits move from the flit register to the output
+register, head in one cycle and tail in the next, so the latency stays 8
+cycles and the step handles one flit a cycle. The CRC register S holds the
+reflected remainder, before the final XOR.
+
+The step takes all 256 bits of the flit register, bit 0 first. Words at or
+beyond the length are zero there, so the step runs over 64(4 - k) zero bits
+after the k message words of the flit. Those zero bits must not count, and
+the step takes them back out with the inverse of the CRC's shift by 64, 128
+or 192 bits. The shift is invertible because the polynomial has an x^0
+term, so each inverse is a fixed 32 x 32 matrix. The step is therefore
+
+* the head: S' = U(4 - k, M(0xFFFFFFFF, flit)) with k = min(length, 4);
+* the tail: S' = U(4 - k, M(S, flit)) with k = length - 4, or S unchanged
+  where the length is 4 or less;
+
+where M is the fixed linear map of 32 state and 256 data bits and U(n, x)
+takes back n zero words. The head's S' and the tail's word count are
+registered in the partial CRC register. The tail's S', XORed with
+0xFFFFFFFF, goes into the output register's sideband in place of the flit
+register's zero. A configuration response takes the same step with length
+2, because its words 2 to 7 are zero.
+
+The partial CRC register is loaded only by heads and read only by tails. No
+stage after the pick stalls, so a tail always follows its head in the next
+cycle, and the partial register is free again when the next head arrives.
+It has no reset, because every head loads it before its tail reads it. A
+squash can't reach a message once it is picked (a squash of a LEAVING slot
+is dropped as an error), and a reset clears the flit pipeline's valid bits
+and the mesh stop's buffer together.
+
+Each output bit of M is an XOR of 118 to 167 of the 288 inputs, eight
+levels of two-input XORs, and U (up to 22 inputs) adds five more and a 4:1
+select. At about 35 ps a level at SS in LVT the step takes some 500 ps,
+inside the 794 ps of a register-to-register path. The matrices are computed from the polynomial
+by constant functions in the RTL, so that synthesis sees one balanced XOR
+tree for each output bit instead of a serial chain of 256 bit steps.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
 
 Rev B adds about 4,000 XOR cells beside the egress, about 8% more logic,
 which brings it near 54,000 placed cells by the requirements' count. Scaling
@@ -894,10 +935,13 @@ the whole 44% by 54,000 / 50,000 gives 47.5%, the planned near 48%. Because
 the macros and taps do not grow, the cells alone add less, so 48% is an
 upper planning figure. The first rev B placement gives the real one.
 
-Rev B is an RTL patch applied to a copy of the rev A sources. Its flow starts
-from rev A's floorplan with the outline, pins, macros and power grid
-unchanged, and places and routes the standard cells again. Its abstract must
-match rev A's outline and pins exactly.
+Rev B is an RTL patch (``eco/``) that make applies to a copy of the rev A
+sources under ``build/revb``. Its floorplan stage reads rev A's floorplan
+database, so the outline, rows, pins, macros, taps and power grid are taken
+as they are, not generated again. The rev B netlist then replaces rev A's
+standard cells, and those are placed, scan-stitched, given a clock tree,
+routed and repaired by rev A's scripts. Its abstract must match rev A's
+outline and pins exactly.
 
 Verification plan
 -----------------
