@@ -24,7 +24,7 @@ PNR_RUN = $(PNR_ENV) $(LAYPNR) --no-guess --run-record $(@D)/run_record.json -ex
 define run_stage
 @echo "Running $(2) with $(PNR_VERSION)"
 @$(3) $(PNR_RUN) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 25 $(@D)/$(2).log; echo "$(2) failed, see $(@D)/$(2).log"; exit 1; }
-@grep -E '^(Stage|Reset|Scan|Pins|Port|Worst|Clock|SRAM|Largest|Standard|Antenna|ECO|Views)' $(@D)/$(2).log || true
+@grep -E '^(Stage|Reset|Scan|Pins|Port|Worst|Clock|SRAM|Largest|Standard|Antenna|ECO|Views|Reused|Netlist)' $(@D)/$(2).log || true
 endef
 
 # draw a DEF with openroad, which reads no database of the router
@@ -37,16 +37,19 @@ endef
 
 PNR_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard tools/pnr_hooks/*.tcl) tools/pnr.mk
 
-# floorplan, pins, macros, power grid and scan swap
-FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-    flow/pins.tcl flow/power_grid.tcl
+# Floorplan, pins, macros, power grid and scan swap. With FLOORPLAN_START, an earlier revision's floorplan
+# database instead, which takes on the new netlist and keeps its outline, pins, macros, taps and grid.
+FLOORPLAN_START ?=
+FLOORPLAN_SCRIPT := $(if $(FLOORPLAN_START),flow/floorplan_reuse.tcl,flow/floorplan.tcl)
+FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/macros.tcl \
+    flow/pins.tcl flow/power_grid.tcl $(FLOORPLAN_START:.odb=.def)
 FLOORPLAN_OUTPUTS := $(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb $(FLOORPLAN_DIR)/$(DESIGN).floorplan.def
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(PNR_NETLIST) $(PNR_SDC) FORCE
+$(FLOORPLAN_DIR)/inputs.sha256: $(PNR_NETLIST) $(PNR_SDC) $(FLOORPLAN_START) FORCE
 	$(call write_digest,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
 
 $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.sha256
-	$(call run_stage,flow/floorplan.tcl,floorplan)
+	$(call run_stage,$(FLOORPLAN_SCRIPT),floorplan,$(if $(FLOORPLAN_START),PREVIOUS_DB=$(FLOORPLAN_START)))
 
 # global placement, scan stitch, repair and legal placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(DESIGN).floorplan.def $(PNR_SDC) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl \

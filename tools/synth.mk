@@ -10,9 +10,10 @@ EQ_WALL_S ?= 1800
 
 # Design
 SYNTH_TOP := mynah_ntx
-SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+SYNTH_RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SYNTH_SDC := constraints/mynah_ntx.sdc
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 # Slow-corner views
@@ -71,7 +72,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Equivalence
 # The last netlist of the flow is the placed one with stitched chains, and the
 # synthesized one until that exists.
-EQ_DIR := build/eq
+EQ_DIR ?= build/eq
 EQ_NETLIST ?= $(firstword $(wildcard build/place/$(SYNTH_TOP).place.v) $(SYNTH_NETLIST))
 EQ_JOB := tools/eqcheck/$(SYNTH_TOP).job.in
 EQ_SETTINGS := netlist=$(EQ_NETLIST) threads=$(EQ_THREADS) wall=$(EQ_WALL_S)
