@@ -62,6 +62,8 @@ CI_CORES ?= 8
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci
+	$(MAKE) revb-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_revb.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb
 	$(MAKE) ci-flow
 	$(MAKE) eq EQ_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v
 	$(MAKE) scan-shift vt-census LAST_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v LAST_DEF=$(PLACE_DIR)/$(DESIGN).place.def
@@ -91,9 +93,21 @@ $(GDS_FILE): $(FINAL_DIR)/gds.sha256
 .PHONY: gds
 gds: $(GDS_FILE)
 
-# hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
-.PHONY: views
-views: $(GDS_FILE) $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).spef $(VIEW_LIBS)
+# Hand-off views of both revisions, then the check that rev B's abstract and macros are rev A's
+.PHONY: views views-level revision-match
+views:
+	$(MAKE) views-level
+	$(MAKE) revb-views-level
+	$(MAKE) revision-match
+
+# hold rev B's macros and abstract to rev A's
+revision-match:
+	$(PYTHON) checks/revision_match.py --macro-master 'fakeregfile_.*' \
+	  --def $(REVA_BUILD)/final/$(DESIGN).def $(REVB_BUILD)/final/$(DESIGN).def \
+	  --lef $(REVA_BUILD)/views/$(DESIGN)/$(DESIGN).lef $(REVB_BUILD)/views/$(DESIGN)/$(DESIGN).lef
+
+# hand-off views of one revision: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
+views-level: $(GDS_FILE) $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).spef $(VIEW_LIBS)
 	cp $(GDS_FILE) $(FINAL_DIR)/$(DESIGN).v $(VIEW_OUT)/
 	cp constraints/$(DESIGN).sdc $(VIEW_OUT)/$(DESIGN).sdc
 	@ls -l $(VIEW_OUT)
@@ -105,11 +119,52 @@ SIGNOFF_CHECKS ?= scan-shift reset-x vt-census targets
 # record describes; without it, the record check holds the figures to that file.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: $(GDS_FILE) $(FINAL_OUTPUTS) $(SYNTH_NETLIST)
+.PHONY: signoff signoff-level
+signoff:
+	@status=0; $(MAKE) signoff-level || status=1; $(MAKE) revb-signoff-level || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A or rev B"; fi; exit $$status
+
+signoff-level: $(GDS_FILE) $(FINAL_OUTPUTS) $(SYNTH_NETLIST)
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "Running $$check"; $(MAKE) $$check || status=1; done; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; fi; exit $$status
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED for $(SIGNOFF_CONFIG)"; fi; exit $$status
+
+# Rev B, the CRC drop: the patches in eco/revb apply to a copy of the RTL and the testbench, and its layout
+# starts from rev A's floorplan database. Any target of this Makefile runs for rev B as revb-TARGET, in a
+# make of its own with rev B's folders, netlist and configuration.
+REVA_BUILD ?= $(BUILD)
+REVB_BUILD ?= $(BUILD)/revb
+REVB_SRC := $(REVB_BUILD)/src
+REVB_PATCHES := $(sort $(wildcard eco/revb/*.patch))
+REVB_STAMP := $(REVB_SRC)/applied
+
+$(REVB_SRC)/inputs.sha256: FORCE
+	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(REVB_PATCHES),)
+
+$(REVB_STAMP): $(REVB_SRC)/inputs.sha256
+	@rm -rf $(REVB_SRC)/rtl $(REVB_SRC)/tb
+	@cp -r rtl tb $(REVB_SRC)/
+	@for patch in $(REVB_PATCHES); do echo "Applying $$patch"; \
+	  patch -s -d $(REVB_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@touch $@
+
+.PHONY: revb-sources
+revb-sources: $(REVB_STAMP)
+
+REVB_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) RTL_DIR=$(REVB_SRC)/rtl SYNTH_DIR=$(REVB_BUILD)/synth \
+    EQ_DIR=$(REVB_BUILD)/eq EQ_NETLIST=$(REVB_BUILD)/place/$(DESIGN).place.v \
+    FLOORPLAN_START=$(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb SIGNOFF_CONFIG=signoff/$(DESIGN)_revb.toml \
+    RESET_X_DESIGN=designs/$(DESIGN)_revb.json TARGETS_FIGURES=$(BUILD)/signoff/$(DESIGN)_revb/report.json \
+    TARGETS_UTILIZATION=48 CHECK_UTILIZATION=48 SIGNOFF_QUICK_OUT=$(BUILD)/signoff/quick_revb \
+    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level revision-match"
+
+# The frozen comparison and the abstract check need rev A's final layout and views as well.
+revb-signoff-level revb-signoff-quick: $(GDS_FILE)
+revb-signoff-level: views-level
+
+# Not phony, so that make finds the recipe by the pattern
+revb-%: $(REVB_STAMP) $(FLOORPLAN_OUTPUTS)
+	$(REVB_MAKE) $*
 
 # Timing, limits and clocks alone, for a look between layouts
 SIGNOFF_QUICK_OUT ?= $(BUILD)/signoff/quick

@@ -15,7 +15,7 @@ from scan_shift import MACRO_MODELS, ROOT, clear, fail, setting, simulate, used_
 
 def main():
     os.chdir(ROOT)
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(setting("RESET_X_DESIGN", "design.json")).read_text())
     chosen = os.environ.get("RESET_X_FILES", "").split()
     work_dir = Path(setting("RESET_X_DIR", "build/checks/reset_x")).resolve()
     timeout_s = float(setting("RESET_X_TIMEOUT_S", "1800"))

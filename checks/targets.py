@@ -44,14 +44,16 @@ def vt_rows(layouts):
 # Run the floorplan check and carry its utilization and verdict into the table
 def floorplan_rows(layout):
     source = "checks/floorplan_check.tcl"
+    target = os.environ.get("TARGETS_UTILIZATION", "44")
+    planned = f"{target}% +- 3"
     if not Path(layout).is_file():
         row("Floorplan, pins, macros and chains", "every item", f"missing {layout}", source, False)
-        row("Utilization (cells, taps, macros over core)", "44% (rev A)", "not measured", source, False)
+        row("Utilization (cells, taps, macros over core)", planned, "not measured", source, False)
         return
     command = [os.environ.get("OPENROAD", "openroad"), "-no_init", "-exit", source]
     print(f"targets: running the floorplan check on {layout}", flush=True)
     try:
-        result = subprocess.run(command, env={**os.environ, "CHECK_DEF": str(layout)}, capture_output=True, text=True,
+        result = subprocess.run(command, env={**os.environ, "CHECK_DEF": str(layout), "CHECK_UTILIZATION": target}, capture_output=True, text=True,
                                 timeout=FLOORPLAN_TIMEOUT_S)
         output, status = result.stdout + result.stderr, result.returncode
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -70,10 +72,10 @@ def floorplan_rows(layout):
         print(f"targets: floorplan check failed: {text}")
     utilization = [(verdict, text) for verdict, text in items if text.startswith("utilization ")]
     if len(utilization) != 1:
-        row("Utilization (cells, taps, macros over core)", "44% (rev A)", "not reported", source, False)
+        row("Utilization (cells, taps, macros over core)", planned, "not reported", source, False)
         return
     verdict, text = utilization[0]
-    row("Utilization (cells, taps, macros over core)", "44% (rev A)", text.split(" ", 1)[1], source, verdict == "PASS")
+    row("Utilization (cells, taps, macros over core)", planned, text.split(" ", 1)[1], source, verdict == "PASS")
 
 
 # Hold the port registers to the mean arrival at every corner, and give the insertion delay
