@@ -330,6 +330,13 @@ Any other address is unknown. The counters are zero after reset.
 ``MSG_COUNT`` counts a message in the cycle its head flit leaves. Where a count changes in the cycle that a write sets it,
 the write wins.
 
+A read returns the register as it stands in the cycle after its beat moves.
+A read of ``MSG_COUNT`` whose beat moves in cycle T therefore counts every
+head flit that was valid on the mesh pins up to and including cycle T. The
+cycle in which an error or a squash drop is counted is not specified, so read
+``ERR_COUNT`` and ``DROP_COUNT`` once the stores that caused them have
+retired and their credits have returned.
+
 Reset
 -----
 

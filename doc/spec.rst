@@ -384,7 +384,8 @@ its register, and asks the egress for a response message of length 2. It
 keeps ``cfg_ready`` low from the last beat of a packet until that response
 has left. The packet format, the response and the register map are given in
 "Mynah-NTX interface", sections "Configuration port" and "Registers". With
-the planned parameters ``PARAMS`` reads 0x40C8.
+``SLOTS_PER_CORE`` = 6, ``MESH_CREDITS`` = 12 and ``PORT_CREDITS`` = 4,
+``PARAMS`` reads 0x40C6.
 
 Clocks, reset and test
 ----------------------
