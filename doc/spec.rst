@@ -999,6 +999,20 @@ and ``BENCH PASS`` or ``BENCH FAIL``.
        turn, commits of every slot and length ahead of their words, and
        squashed messages dropped behind a blocked queue head, with each
        return timed against the cycle it falls due
+   * - ``+test=crc`` (rev B)
+     - messages of every length 1 to 8 from four cores at once, all-ones and
+       all-zero messages, the interface's two example messages with their
+       tail CRCs compared with the typed values, and configuration
+       responses, with a count of the tails checked
+
+The rev B testbench is the rev A one with a patch (``eco/revb``). Its
+reference model expects the rev B ``ID`` and checks every tail's sideband
+against its own CRC-32C from the first flit on, configuration responses
+included. Every run first checks the model's CRC function against the
+CRC-32C check value (the nine ASCII bytes "123456789" give 0xE3069283) and
+the interface's two examples, and rev B adds the run ``+test=crc``. On the
+rev A RTL every run of the rev B testbench fails on the first response's
+tail (a sideband of zero), which shows that the check can fail.
 
 The other checks are these:
 
