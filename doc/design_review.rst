@@ -3,8 +3,15 @@ Design review
 
 Each row is a fault that a review showed with a concrete failing case (R1 to
 R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 to C8
-from the protocol models and the design's own runs), with its fix and the run
-that covers it.
+from the protocol models and the design's own runs, B1 to B5 in the rev B
+change), with its fix and the run that covers it.
+
+The rev B change had its own review of the specification and the interface
+alone. It worked the CRC through bit and byte order, the initial and final
+values, every length from 1 to 8, configuration responses, a squash or a
+reset between head and tail, and a head right behind a tail. Those cases
+held, and both example CRCs of the interface were recomputed. The faults it
+showed are rows B1 to B5.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +196,55 @@ that covers it.
      - minor
      - Those reads return zero past the last slot.
      - equivalence of the synthesized and the placed netlist (CI), run p04
+   * - B1
+     - A tail of five to eight words runs from the flit and partial CRC
+       registers through M (8 XOR levels), U (5 more) and a 4:1 select into
+       the output register. With the clock-to-output, the buffering of flit
+       bits that feed 11 to 23 XORs each and about 84 um of wire, the
+       estimate is 770 ps against the 794 ps of a register-to-register path.
+     - serious
+     - The step was kept and measured first. The first rev B synthesis made
+       it the block's critical path (17 levels, 3 ps to spare by the
+       synthesis estimate), the placement read -55.4 ps and the trial global
+       route -91.3 ps before any repair, and the repair after the clock tree
+       closed it with SLVT on the XOR trees (worst setup at SS +1.2 ps, on a
+       port input path). Moving the message words to the top lanes, so that
+       no U is needed, stays the fix if the extracted timing misses.
+     - run b01, rev B sign-off setup at SS
+   * - B2
+     - One balanced tree per output bit needs about 4,660 two-input XORs for
+       M and 1,460 for U, so rev B adds about 6,300 cells, not about 4,000.
+     - minor
+     - The specification now gives the measured growth: 4,278 cells at
+       synthesis and 4,138 after the clock tree (run b01), where the
+       synthesis shares terms between the trees.
+     - run b01, the targets check of rev B's utilization
+   * - B3
+     - The specification gave ``PARAMS`` as 0x40C8, which assumes 8 slots a
+       core, while the block has 6 (0x40C6). A read of ``PARAMS`` then has
+       a different word 1 and a different CRC in the two documents.
+     - minor
+     - The specification gives 0x40C6.
+     - ``+test=config`` (``PARAMS`` fields), and the CRC of every response
+       in the rev B testbench
+   * - B4
+     - Neither document said in which cycle a register read takes its value,
+       so a read of ``MSG_COUNT`` while messages leave can differ by one, and
+       its response's CRC with it.
+     - minor
+     - The interface states that a read returns the register as it stands
+       in the cycle after its beat moves, and when to read the error and
+       drop counts.
+     - the rev B testbench checks each response's CRC against the words it
+       received. No run reads ``MSG_COUNT`` while messages leave, so the
+       cycle rule itself is not tested.
+   * - B5
+     - The verification plan had no run for rev B, so a rev B netlist that
+       drives zero in the tail sideband, or takes the wrong U for lengths 5
+       to 7, failed no named run.
+     - minor
+     - The rev B testbench checks every tail against the CRC from the first
+       flit, checks its CRC function against the CRC-32C check value in
+       every run, and adds ``+test=crc`` with every length.
+     - rev B bench in CI; every run of the rev B testbench fails on the
+       rev A RTL
