@@ -37,6 +37,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include murphi/model.mk
+include formal/formal.mk
 
 # hold the placed design and the flow's settings to the floorplan and scan targets
 .PHONY: floorplan-check
@@ -93,6 +94,36 @@ $(GDS_FILE): $(FINAL_DIR)/gds.sha256
 .PHONY: gds
 gds: $(GDS_FILE)
 
+# Stand-alone SDC of each mode, written from the constraints as the timer resolves them on the final layout,
+# then read back in a fresh session and held to the same slack. The digest redoes them when the final DEF,
+# the parasitics or the constraints change.
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(VIEW_OUT)/$(DESIGN).$(mode).sdc)
+HANDOFF_VERSION = $(strip $(shell $(OPENROAD) -version 2>/dev/null | head -n 1))
+
+$(VIEWS_DIR)/handoff_sdc.sha256: $(FINAL_DIR)/$(DESIGN).def $(VIEW_OUT)/$(DESIGN).spef FORCE
+	$(call write_digest,$(FINAL_DIR)/$(DESIGN).def $(VIEW_OUT)/$(DESIGN).spef constraints/$(DESIGN).sdc \
+	    flow/handoff_sdc.tcl flow/settings.tcl,$(HANDOFF_VERSION))
+
+$(HANDOFF_SDCS): $(VIEW_OUT)/$(DESIGN).%.sdc: $(VIEWS_DIR)/handoff_sdc.sha256
+	@echo "Writing the $* hand-off SDC with OpenROAD $(HANDOFF_VERSION)"
+	@FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def VIEW_DIR=$(VIEW_OUT) SIGNOFF_MODE=$* \
+	    $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
+	    || { grep -E '^Hand-off SDC' $(VIEWS_DIR)/handoff_$*.log || tail -n 25 $(VIEWS_DIR)/handoff_$*.log; \
+	    echo "hand-off SDC failed, see $(VIEWS_DIR)/handoff_$*.log"; exit 1; }
+	@grep -E '^Hand-off SDC' $(VIEWS_DIR)/handoff_$*.log
+
+# Timing and IR summaries of a sign-off run. The run folder is named after the configuration and always
+# lies under build/signoff, so rev B's make is given its own.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_SUMMARIES := $(VIEW_OUT)/reports/timing_summary.rpt $(VIEW_OUT)/reports/ir_summary.rpt
+
+$(SIGNOFF_SUMMARIES) &: $(if $(wildcard $(SIGNOFF_RUN)/report.json),$(SIGNOFF_RUN)/report.json,FORCE) flow/signoff_summary.py
+	$(PYTHON) flow/signoff_summary.py $(SIGNOFF_RUN) $(VIEW_OUT)/reports
+
+.PHONY: signoff-reports
+signoff-reports: $(SIGNOFF_SUMMARIES)
+
 # Hand-off views of both revisions, then the check that rev B's abstract and macros are rev A's
 .PHONY: views views-level revision-match
 views:
@@ -106,10 +137,13 @@ revision-match:
 	  --def $(REVA_BUILD)/final/$(DESIGN).def $(REVB_BUILD)/final/$(DESIGN).def \
 	  --lef $(REVA_BUILD)/views/$(DESIGN)/$(DESIGN).lef $(REVB_BUILD)/views/$(DESIGN)/$(DESIGN).lef
 
-# hand-off views of one revision: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
-views-level: $(GDS_FILE) $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).spef $(VIEW_LIBS)
+# Hand-off views of one revision: GDS, abstract, a timing model for each corner, netlist, parasitics,
+# constraints and the SDC of each mode. The sign-off summaries join them once a sign-off run has reported.
+views-level: $(GDS_FILE) $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).spef $(VIEW_LIBS) $(HANDOFF_SDCS) \
+    $(if $(wildcard $(SIGNOFF_RUN)/report.json),signoff-reports)
 	cp $(GDS_FILE) $(FINAL_DIR)/$(DESIGN).v $(VIEW_OUT)/
-	cp constraints/$(DESIGN).sdc $(VIEW_OUT)/$(DESIGN).sdc
+	rm -f $(VIEW_OUT)/$(DESIGN).sdc
+	@if [ ! -f $(SIGNOFF_RUN)/report.json ]; then echo "views: the sign-off summaries wait for a sign-off run in $(SIGNOFF_RUN)"; fi
 	@ls -l $(VIEW_OUT)
 
 # Whole sign-off: rebuild the block to GDS, run the sign-off command, then each of the project's own
@@ -155,6 +189,7 @@ REVB_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB_BUILD) REVA_BUILD=$(REVA_B
     EQ_DIR=$(REVB_BUILD)/eq EQ_NETLIST=$(REVB_BUILD)/place/$(DESIGN).place.v \
     FLOORPLAN_START=$(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb SIGNOFF_CONFIG=signoff/$(DESIGN)_revb.toml \
     RESET_X_DESIGN=designs/$(DESIGN)_revb.json TARGETS_FIGURES=$(BUILD)/signoff/$(DESIGN)_revb/report.json \
+    SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_revb \
     TARGETS_UTILIZATION=48 CHECK_UTILIZATION=48 SIGNOFF_QUICK_OUT=$(BUILD)/signoff/quick_revb \
     SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level revision-match"
 

@@ -149,7 +149,18 @@ Hand-off views
    * - SPEF
      - the extracted parasitics (ASAP7 has one RC set)
    * - SDC
-     - the constraints of each mode (``func`` and ``shift``)
+     - ``mynah_ntx.func.sdc`` and ``mynah_ntx.shift.sdc``, which stand alone
+       and read no other file. Each port delay counts from the clock pin of
+       the register nearest the mean clock arrival (``-reference_pin``), so
+       you must time them with the block's netlist and SPEF.
+       They are written from the project's constraints
+       (``constraints/mynah_ntx.sdc``), which are not a view because they
+       read a helper of the sign-off tools.
+   * - Reports
+     - ``reports/timing_summary.rpt`` (worst setup and hold slack of each
+       mode and corner) and ``reports/ir_summary.rpt`` (worst static drop
+       of each rail and its five worst cells) from the block's sign-off
+       run, once one has run
 
 Rev A and rev B
 ---------------

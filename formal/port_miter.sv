@@ -1,0 +1,259 @@
+// Store port miter
+
+module port_miter #(
+  parameter int CORE = 0,
+  parameter int SLOTS_PER_CORE = 6,
+  parameter int RESET_CYCLES = 4,
+  parameter bit CREDIT_RULE = 1'b1,
+  parameter bit DATA_EVERY_CYCLE = 1'b1,
+  parameter bit SCAN_OFF = 1'b0,
+  parameter int INVARIANTS = 0
+) (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        core_valid,
+  input  logic [1:0]  core_op,
+  input  logic [2:0]  core_slot,
+  input  logic [2:0]  core_word,
+  input  logic [63:0] core_data,
+  input  logic        write_allowed,
+  input  logic        op_error,
+  input  logic        return_valid,
+  input  logic [2:0]  return_slot,
+  input  logic        granted
+);
+
+  localparam int PORT_CREDITS = 4;
+
+  typedef struct packed {
+    logic        core_credit;
+    logic        core_free_valid;
+    logic [2:0]  core_free_slot;
+    logic [2:0]  op_slot;
+    logic [2:0]  op_word;
+    logic        op_commit;
+    logic        op_squash;
+    logic        mask_valid;
+    logic [2:0]  mask_slot;
+    logic [2:0]  mask_word;
+    logic [15:0] request_banks;
+    logic        error;
+  } control_t;
+
+  typedef struct packed {
+    logic [63:0] request_data;
+    logic [1:0]  request_row;
+  } data_t;
+
+  control_t reference_control;
+  control_t mutant_control;
+  data_t    reference_data;
+  data_t    mutant_data;
+
+  // Reference and mutant copies
+  ntx_port_reference #(
+    .CORE           (CORE),
+    .SLOTS_PER_CORE (SLOTS_PER_CORE),
+    .PORT_CREDITS   (PORT_CREDITS)
+  ) reference (
+    .clock           (clock),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .core_valid      (core_valid),
+    .core_op         (core_op),
+    .core_slot       (core_slot),
+    .core_word       (core_word),
+    .core_data       (core_data),
+    .core_credit     (reference_control.core_credit),
+    .core_free_valid (reference_control.core_free_valid),
+    .core_free_slot  (reference_control.core_free_slot),
+    .op_slot         (reference_control.op_slot),
+    .op_word         (reference_control.op_word),
+    .op_commit       (reference_control.op_commit),
+    .op_squash       (reference_control.op_squash),
+    .write_allowed   (write_allowed),
+    .op_error        (op_error),
+    .mask_valid      (reference_control.mask_valid),
+    .mask_slot       (reference_control.mask_slot),
+    .mask_word       (reference_control.mask_word),
+    .return_valid    (return_valid),
+    .return_slot     (return_slot),
+    .request_banks   (reference_control.request_banks),
+    .request_data    (reference_data.request_data),
+    .request_row     (reference_data.request_row),
+    .granted         (granted),
+    .error           (reference_control.error)
+  );
+
+  ntx_port_mutant #(
+    .CORE           (CORE),
+    .SLOTS_PER_CORE (SLOTS_PER_CORE),
+    .PORT_CREDITS   (PORT_CREDITS)
+  ) mutant (
+    .clock           (clock),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .core_valid      (core_valid),
+    .core_op         (core_op),
+    .core_slot       (core_slot),
+    .core_word       (core_word),
+    .core_data       (core_data),
+    .core_credit     (mutant_control.core_credit),
+    .core_free_valid (mutant_control.core_free_valid),
+    .core_free_slot  (mutant_control.core_free_slot),
+    .op_slot         (mutant_control.op_slot),
+    .op_word         (mutant_control.op_word),
+    .op_commit       (mutant_control.op_commit),
+    .op_squash       (mutant_control.op_squash),
+    .write_allowed   (write_allowed),
+    .op_error        (op_error),
+    .mask_valid      (mutant_control.mask_valid),
+    .mask_slot       (mutant_control.mask_slot),
+    .mask_word       (mutant_control.mask_word),
+    .return_valid    (return_valid),
+    .return_slot     (return_slot),
+    .request_banks   (mutant_control.request_banks),
+    .request_data    (mutant_data.request_data),
+    .request_row     (mutant_data.request_row),
+    .granted         (granted),
+    .error           (mutant_control.error)
+  );
+
+  // One free power-up state for both
+  logic first_cycle = 1'b1;
+
+  always_ff @(posedge clock) begin
+    first_cycle <= 1'b0;
+  end
+
+  // Registers outside the mutated paths
+  `define PORT_COMMON(copy) { \
+    copy.pin_reset, copy.input_valid, copy.input_op, copy.input_slot, copy.input_word, copy.input_data, \
+    copy.entry_store[0], copy.entry_store[1], copy.entry_store[2], copy.entry_store[3], \
+    copy.entry_data[0], copy.entry_data[1], copy.entry_data[2], copy.entry_data[3], \
+    copy.present_entry, copy.await_valid, copy.await_entry, copy.request_banks, \
+    copy.occupied, copy.selected, copy.done, copy.head, copy.tail, copy.issue, \
+    copy.queued_valid, copy.candidate, copy.core_credit, copy.core_free_valid, copy.core_free_slot, copy.error}
+
+  `define PORT_STATE(copy) { \
+    `PORT_COMMON(copy), copy.credits_owed, copy.present_valid, copy.present_bank, copy.await_bank, \
+    copy.request_data, copy.request_row}
+
+  always_comb begin
+    if (first_cycle) begin
+      assume (`PORT_STATE(reference) == `PORT_STATE(mutant));
+    end
+  end
+
+  // Reset length from power-up
+  logic [2:0] reset_length = '0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_length <= '0;
+    end else if (reset_length != 3'd7) begin
+      reset_length <= reset_length + 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (first_cycle || (reset_length != '0 && reset_length < 3'(RESET_CYCLES))) begin
+      assume (reset);
+    end
+  end
+
+  // Core credit counter
+  logic [3:0] core_credits = '0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      core_credits <= '0;
+    end else begin
+      core_credits <= core_credits + 4'(reference_control.core_credit) - 4'(core_valid);
+    end
+  end
+
+  if (CREDIT_RULE) begin : credit_rule
+    always_comb begin
+      if (reset || core_credits == '0) begin
+        assume (!core_valid);
+      end
+    end
+  end
+
+  // Scan enable low
+  if (SCAN_OFF) begin : scan_off
+    always_comb begin
+      assume (!scan_en);
+    end
+  end
+
+  // Compare every output in every cycle. The request data may instead be compared only in the
+  // cycle after a request, when a bank can select it by its registered grant.
+  logic requested = 1'b0;
+
+  always_ff @(posedge clock) begin
+    requested <= |reference_control.request_banks;
+  end
+
+  always_comb begin
+    credit_equal: assert (reference_control.core_credit == mutant_control.core_credit);
+    control_equal: assert (reference_control == mutant_control);
+    if (DATA_EVERY_CYCLE || requested) begin
+      data_equal: assert (reference_data == mutant_data);
+    end
+  end
+
+  // Strengthen the induction with the states that the copies can reach. Each is asserted, so it is
+  // proved along with the outputs.
+
+  // Credit count stepped to 7 once
+  if (INVARIANTS == 16) begin : credit_invariants
+    always_comb begin
+      assert (`PORT_COMMON(reference) == `PORT_COMMON(mutant));
+      assert ({reference.present_valid, reference.present_bank, reference.await_bank, reference.request_data,
+               reference.request_row} == {mutant.present_valid, mutant.present_bank, mutant.await_bank,
+               mutant.request_data, mutant.request_row});
+      if (!first_cycle) begin
+        assert (reference.credits_owed <= 3'd4);
+      end
+      assert (reference.credits_owed == mutant.credits_owed
+              || (reference.credits_owed == 3'd3 && mutant.credits_owed == 3'd7));
+    end
+  end
+
+  // Banks equal where valid
+  if (INVARIANTS == 28) begin : bank_invariants
+    always_comb begin
+      assert (`PORT_COMMON(reference) == `PORT_COMMON(mutant));
+      assert ({reference.credits_owed, reference.present_valid, reference.request_data, reference.request_row}
+              == {mutant.credits_owed, mutant.present_valid, mutant.request_data, mutant.request_row});
+      if (reference.present_valid) begin
+        assert (reference.present_bank == mutant.present_bank);
+      end
+      if (reference.await_valid) begin
+        assert (reference.await_bank == mutant.await_bank);
+      end
+    end
+  end
+
+  // The valids differ only after the first cycle of a reset, and only the mutant's can be set then
+  if (INVARIANTS == 93) begin : reset_invariants
+    always_comb begin
+      assert (`PORT_COMMON(reference) == `PORT_COMMON(mutant));
+      assert ({reference.credits_owed, reference.present_bank, reference.await_bank}
+              == {mutant.credits_owed, mutant.present_bank, mutant.await_bank});
+      if (reference.present_valid != mutant.present_valid) begin
+        assert (reset_length == 3'd1 && !reference.present_valid);
+      end
+      if (reset_length != '0) begin
+        assert (!reference.await_valid && !reference.queued_valid && !reference.input_valid);
+      end
+      if (!first_cycle) begin
+        assert ((reference.request_banks != '0) == reference.present_valid);
+      end
+    end
+  end
+
+endmodule
