@@ -1044,13 +1044,15 @@ Surviving mutants
 
 Run r06's whole sign-off caught 26 of 30 mutants over all modules and 19 of
 20 in control logic, and a rerun of the mutant draw on the same RTL gave
-the same five survivors. None of them can be shown at the ports by a
-stimulus that the interface allows, so no test was added for them. Each
-stays listed here as a known limit of the testbench.
+the same five survivors. Rev B's draw takes the same five, numbered 17, 19,
+27, 29 and 93 there because the CRC file joins the draw. Three of them are
+proved unobservable by the miters of ``make formal`` (``formal/``), which
+compare the unit with a copy that carries the mutant, under the stated rules
+of the interface. The other two rest on a reading of the RTL.
 
 .. list-table:: Survivors of the mutant draw
    :header-rows: 1
-   :widths: 8 32 60
+   :widths: 8 30 62
 
    * - Mutant
      - Change
@@ -1058,43 +1060,47 @@ stays listed here as a known limit of the testbench.
    * - 16
      - ``cores[0].port``: bit 2 of ``credits_owed`` stuck at 0 at the
        subtractor's input
-     - The count exceeds 3 only in the first cycle after reset, when it
-       holds 4 and nothing retires. The mutant steps it to 7 and the design
-       to 3, and both stay non-zero, so ``core_credit`` is the same in every
-       cycle.
+     - Proved by k-induction with no rule of the core (run ``m16``). The
+       count exceeds 3 only in the first cycle after reset, and from 3 and 7
+       both copies step to the same value. Bit 1 stuck instead is seen
+       (``m16_bit1`` fails).
    * - 18
      - ``cores[9].tracker``: slot 2 ready even when squashed
-     - A squashed slot can only become complete through a store after the
-       squash, which rule 3 of the interface forbids until the core holds
-       the slot again. The drop that returns it also clears the squash.
+     - By hand. A squashed slot can only become complete through a store
+       after the squash, which rule 3 of the interface forbids until the
+       core holds the slot again, and the drop that returns it also clears
+       the squash. The miter of the tracker with its port did not close, and
+       without rule 3 it finds the store that shows the mutant
+       (``m18_any_store``), so the argument rests on that rule.
    * - 26
-     - ``cores[10].port``: a commit to slot 6 or 7 issued without its
-       static error check when it is the oldest store
-     - A store with a static error is issued in the first cycle it is the
-       candidate, and then an older store has always not yet retired, so
-       the changed condition is never reached by a core that keeps to its
-       credits.
+     - ``cores[10].port``: the static error bit of the candidate read as 0
+       in the logic of ``op_commit``
+     - By hand, not proved. A commit to slot 6 or 7 is dropped as an error
+       by the port, and the mutant would also hand it to the tracker when it
+       is the candidate at the head of the queue. A store with a static
+       error is issued in the first cycle it is the candidate, while an
+       earlier store of the port has not yet retired, so it is never at the
+       head then. A miter without further invariants did not close.
    * - 28
      - ``cores[6].port``: bit 1 of the presented bank stuck at 1 while the
        register holds
-     - The register holds only when nothing is presented in the next cycle,
-       and every use of the bank is gated by the presented or awaited valid.
+     - Proved by k-induction with no rule of the core (run ``m28``). The
+       register holds only when nothing is presented in the next cycle, and
+       every use of the bank is gated by the presented or awaited valid.
    * - 93 (control)
      - ``cores[8].port``: the presented valid loses its reset
-     - Within two cycles of reset the valid clears through its own load
-       path, and the value loaded meanwhile is never used by a bank. Only a
-       reset shorter than the four cycles that the interface requires can
-       show it.
+     - Proved by k-induction for a reset of at least two cycles (run
+       ``m93``), inside the interface's four. The request data do differ
+       after a reset, but a bank reads them only in the cycle after a
+       request. A one-cycle reset shows the mutant (``m93_short`` fails).
 
-The arguments for 16, 26, 28 and 93 were checked by k-induction proofs with
-an open model checker on a scratch copy of the port, with its clock gates
-written as load enables and the tracker's and banks' inputs left free, and
-each proof was shown to fail on a weakened property. Mutant 26's proof
-assumes that the core keeps to its credits, and mutant 93's that a reset
-lasts at least two cycles. That copy and the proofs are not kept in the
-repository. The argument for 18 is by hand and was not proved. Sign-off's
-own equivalence proof for mutant 16 stopped at its limit of eight time
-frames, which is why it is counted as a survivor.
+Each miter that must fail is kept beside its proof, so that ``make formal``
+shows that the miter can see a difference. The runs take about two minutes
+on two threads. For mutant 26 a directed test of the credit return at an
+idle port was tried on the rev B testbench. It passed on the RTL and did not
+catch the mutant, which moves no credit, so it was not kept. Sign-off's own
+equivalence proof for mutant 16 stops at its limit of eight time frames,
+which is why sign-off counts it as a survivor.
 
 Sign-off
 --------

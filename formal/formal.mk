@@ -13,9 +13,6 @@ formal_expect_m16 := pass
 formal_sby_m16_bit1 := formal/port.sby
 formal_expect_m16_bit1 := control_equal
 
-formal_sby_m26 := formal/port.sby
-formal_expect_m26 := credit_equal
-
 formal_sby_m28 := formal/port.sby
 formal_expect_m28 := pass
 
@@ -34,7 +31,7 @@ formal_with_m18_any_store := --with rtl/ntx_port.sv
 formal_sby_m18_any_store := formal/tracker.sby
 formal_expect_m18_any_store := ready_equal
 
-FORMAL_RUNS := m16 m16_bit1 m26 m28 m28_load m93 m93_short m18_any_store
+FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m18_any_store
 
 FORMAL_SOURCES := formal/formal.mk formal/mutate.py formal/port.sby formal/port_miter.sv formal/tracker.sby \
   formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv

@@ -25,10 +25,6 @@ MUTANTS = {
     "m18": ("rtl/ntx_slot_tracker.sv", 310,
             "      slot_ready[slot] = complete[slot] & ~squashed[slot];",
             "      slot_ready[slot] = complete[slot] & ~((slot == 2) ? 1'b0 : squashed[slot]);"),
-    # the static error select of issue_ready alone stuck at 0, so the value of the other branches is taken
-    "m26": ("rtl/ntx_port.sv", 189,
-            "        issue_ready = 1'b1;",
-            "        issue_ready = (candidate.op == OP_WRITE) ? ~hazard : candidate_at_head;"),
     # present_bank[1] held as 1 when the register does not load
     "m28": ("rtl/ntx_port.sv", 235,
             "    end",
