@@ -33,8 +33,8 @@ formal_expect_m18_any_store := ready_equal
 
 FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m18_any_store
 
-FORMAL_SOURCES := formal/formal.mk formal/mutate.py formal/port.sby formal/port_miter.sv formal/tracker.sby \
-  formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv
+FORMAL_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby formal/port_miter.sv \
+  formal/tracker.sby formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv
 
 .PHONY: formal
 

@@ -120,13 +120,6 @@ module port_miter #(
     .error           (mutant_control.error)
   );
 
-  // One free power-up state for both
-  logic first_cycle = 1'b1;
-
-  always_ff @(posedge clock) begin
-    first_cycle <= 1'b0;
-  end
-
   // Registers outside the mutated paths
   `define PORT_COMMON(copy) { \
     copy.pin_reset, copy.input_valid, copy.input_op, copy.input_slot, copy.input_word, copy.input_data, \
@@ -140,54 +133,19 @@ module port_miter #(
     `PORT_COMMON(copy), copy.credits_owed, copy.present_valid, copy.present_bank, copy.await_bank, \
     copy.request_data, copy.request_row}
 
-  always_comb begin
-    if (first_cycle) begin
-      assume (`PORT_STATE(reference) == `PORT_STATE(mutant));
-    end
-  end
+  logic       first_cycle;
+  logic [2:0] reset_length;
 
-  // Reset length from power-up
-  logic [2:0] reset_length = '0;
-
-  always_ff @(posedge clock) begin
-    if (!reset) begin
-      reset_length <= '0;
-    end else if (reset_length != 3'd7) begin
-      reset_length <= reset_length + 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (first_cycle || (reset_length != '0 && reset_length < 3'(RESET_CYCLES))) begin
-      assume (reset);
-    end
-  end
-
-  // Core credit counter
-  logic [3:0] core_credits = '0;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      core_credits <= '0;
-    end else begin
-      core_credits <= core_credits + 4'(reference_control.core_credit) - 4'(core_valid);
-    end
-  end
-
-  if (CREDIT_RULE) begin : credit_rule
-    always_comb begin
-      if (reset || core_credits == '0) begin
-        assume (!core_valid);
-      end
-    end
-  end
-
-  // Scan enable low
-  if (SCAN_OFF) begin : scan_off
-    always_comb begin
-      assume (!scan_en);
-    end
-  end
+  // Power-up, reset, credit and scan rules
+  core_rules #(
+    .RESET_CYCLES (RESET_CYCLES),
+    .CREDIT_RULE  (CREDIT_RULE),
+    .SCAN_OFF     (SCAN_OFF)
+  ) rules (
+    .*,
+    .core_credit (reference_control.core_credit),
+    .start_equal (`PORT_STATE(reference) == `PORT_STATE(mutant))
+  );
 
   // Compare every output in every cycle. The request data may instead be compared only in the
   // cycle after a request, when a bank can select it by its registered grant.

@@ -143,63 +143,23 @@ module tracker_miter #(
     .drop          (mutant_out.drop)
   );
 
-  // One free power-up state for both
-  logic first_cycle = 1'b1;
-
-  always_ff @(posedge clock) begin
-    first_cycle <= 1'b0;
-  end
-
   `define TRACKER_STATE(copy) { \
     copy.committed, copy.leaving, copy.squashed, copy.mask, copy.last, copy.commit_owed, copy.squash_owed, \
     copy.leaving_slot, copy.queue, copy.queue_head, copy.queue_tail, copy.queue_count, copy.return_priority, \
     copy.head_ready, copy.head_slot, copy.head_last, copy.head_skew, copy.drop}
 
-  always_comb begin
-    if (first_cycle) begin
-      assume (`TRACKER_STATE(reference) == `TRACKER_STATE(mutant));
-    end
-  end
-
-  // Reset length from power-up
-  logic [2:0] reset_length = '0;
-
-  always_ff @(posedge clock) begin
-    if (!reset) begin
-      reset_length <= '0;
-    end else if (reset_length != 3'd7) begin
-      reset_length <= reset_length + 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (first_cycle || (reset_length != '0 && reset_length < 3'(RESET_CYCLES))) begin
-      assume (reset);
-    end
-  end
-
-  // Core credit counter
-  logic [3:0] core_credits = '0;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      core_credits <= '0;
-    end else begin
-      core_credits <= core_credits + 4'(core_credit) - 4'(core_valid);
-    end
-  end
-
-  always_comb begin
-    if (reset || core_credits == '0) begin
-      assume (!core_valid);
-    end
-  end
-
-  // Hold the scan enable low. It loads every FIFO entry from the input register and so makes up
-  // stores that the core never sent.
-  always_comb begin
-    assume (!scan_en);
-  end
+  // Power-up, reset, credit and scan rules. The scan enable is held low because it loads every FIFO
+  // entry from the input register and so makes up stores that the core never sent.
+  core_rules #(
+    .RESET_CYCLES (RESET_CYCLES),
+    .CREDIT_RULE  (1'b1),
+    .SCAN_OFF     (1'b1)
+  ) rules (
+    .*,
+    .start_equal  (`TRACKER_STATE(reference) == `TRACKER_STATE(mutant)),
+    .first_cycle  (),
+    .reset_length ()
+  );
 
   // Returns owed for the slot as the core counts them, one for each commit and each squash. After a
   // squash the core sends no store to the slot until they have all arrived and it holds the slot again.
