@@ -923,18 +923,26 @@ and the mesh stop's buffer together.
 Each output bit of M is an XOR of 118 to 167 of the 288 inputs, eight
 levels of two-input XORs, and U (up to 22 inputs) adds five more and a 4:1
 select. At about 35 ps a level at SS in LVT the step takes some 500 ps,
-inside the 794 ps of a register-to-register path. The matrices are computed from the polynomial
+inside the 794 ps of a register-to-register path. The review of rev B
+(row B1) estimated about 770 ps once fanout buffering and wire are counted.
+In run b01 synthesis sized the step to just meet the clock, 17 gates deep,
+and the repair after the clock tree kept it met with SLVT cells on its XOR
+trees, so no further pipeline stage was needed. The matrices are computed from the polynomial
 by constant functions in the RTL, so that synthesis sees one balanced XOR
 tree for each output bit instead of a serial chain of 256 bit steps.
 
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-Rev B adds about 4,000 XOR cells beside the egress, about 8% more logic,
-which brings it near 54,000 placed cells by the requirements' count. Scaling
-the whole 44% by 54,000 / 50,000 gives 47.5%, the planned near 48%. Because
-the macros and taps do not grow, the cells alone add less, so 48% is an
-upper planning figure. The first rev B placement gives the real one.
+The requirements plan rev B at about 8% more logic, near 54,000 placed
+cells, and near 48% utilization in rev A's outline. Scaling the whole 44% by
+54,000 / 50,000 gives 47.5%, and because the macros and taps do not grow
+the cells alone add less, so 48% is an upper planning figure. The first rev
+B layout (run b01) measured the real growth. Synthesis gave 63,056 cells,
+4,278 (7.3%) more than rev A, where one balanced tree per output bit would
+take about 6,300 two-input XORs, because it shares terms between the trees.
+After the clock tree rev B has 78,533 cells against rev A's 74,395, and the
+routed block fills 45.6% of the core against rev A's 43.8%.
 
 Rev B is an RTL patch (``eco/``) that make applies to a copy of the rev A
 sources under ``build/revb``. Its floorplan stage reads rev A's floorplan
@@ -1107,19 +1115,22 @@ Sign-off
 
 The installed ``signoff`` command is the sign-off. Its configurations are
 ``signoff/mynah_ntx.toml`` for rev A and ``signoff/mynah_ntx_revb.toml`` for
-rev B. Both include ``signoff/mynah_ntx.limits.toml``, which holds the
-specification's limits and goals and is locked. The rev B configuration adds
-a frozen table that compares its outline and pins with rev A's layout. What
-is not met yet is listed with its figure in ``signoff/pending``.
+rev B. Each includes the locked limits file of its own name, which holds the
+specification's limits and goals (rev B's with a cells ceiling for its own
+size). The rev B configuration adds a frozen table that holds its outline,
+ports, pin shapes and order, and the grid's wires on M8, M9 and the vias
+between M7 and M9, to rev A's final layout. What is not met yet is listed
+with its figure in ``signoff/pending``.
 
 CI runs ``signoff run signoff/mynah_ntx.toml --only
-lock,design,bench,coverage,mutants``, the flow through placement with the
-floorplan check, the equivalence check of the placed netlist, the scan shift
-simulation and the Vt census of the placed design, and ``signoff run
---early`` on the placed DEF. ``make signoff`` rebuilds the block from a
-clean checkout to GDS and runs the command and the project's own checks, for
-rev A now and for rev B once its patch is in. The design is signed off when
-one such run gives ``SIGNOFF PASS`` for both revisions and the project's own
+lock,design,bench,coverage,mutants`` and ``signoff run
+signoff/mynah_ntx_revb.toml --only lock,design,bench``, the flow through
+placement of rev A with the floorplan check, the equivalence check of the
+placed netlist, the scan shift simulation and the Vt census of the placed
+design, and ``signoff run --early`` on the placed DEF. ``make signoff``
+rebuilds both revisions from a clean checkout to GDS and runs the command
+and the project's own checks for each. The design is signed off when one
+such run gives ``SIGNOFF PASS`` for both revisions and the project's own
 checks pass.
 
 .. list-table:: Targets and where they are checked
@@ -1150,12 +1161,15 @@ checks pass.
    * - Rev B outline and pins equal to rev A
      - exact
      - sign-off frozen check of rev B
+   * - Rev B abstract and macro placement equal to rev A's
+     - exact
+     - revision match script, in ``make views`` and rev B's sign-off
    * - SLVT share of placed cells
      - at most 28%
      - threshold voltage census script
    * - Utilization, aspect ratio, pin sides, macro orientation, keep-outs,
        chains, routing layers
-     - 44% (rev A), 5:1, as in "Floorplan"
+     - 44% (rev A), 48% (rev B), +- 3 points, 5:1, as in "Floorplan"
      - floorplan check script, in CI
    * - Scan chains shift
      - every chain
