@@ -213,7 +213,8 @@ showed are rows B1 to B5.
      - run b01, rev B sign-off setup at SS
    * - B2
      - One balanced tree per output bit needs about 4,660 two-input XORs for
-       M and 1,460 for U, so rev B adds about 6,300 cells, not about 4,000.
+       M and 1,460 for U, so with the selects and registers rev B adds about
+       6,300 cells, not about 4,000.
      - minor
      - The specification now gives the measured growth: 4,278 cells at
        synthesis and 4,138 after the clock tree (run b01), where the

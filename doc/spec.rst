@@ -449,8 +449,9 @@ After the floorplan, every flip-flop except the two synchronizer flip-flops is
 replaced by SDFHx1. This scan flip-flop has only an inverted output, and data
 passes a chain inverted once for each flip-flop. After a first global
 placement the flip-flops are stitched into 16 balanced chains by location,
-from ``scan_in[i]`` to ``scan_out[i]``. With about 11,500 flip-flops a chain
-holds about 720, and a full load takes about 7.2 us at 100 MHz. ``scan_en``
+from ``scan_in[i]`` to ``scan_out[i]``. Rev A's 13,741 scan flip-flops give
+chains of 858 and 859 (run r07) and rev B's 13,776 chains of 861 (run b01),
+so a full load takes about 8.6 us at 100 MHz. ``scan_en``
 gets its own buffer tree, because it drives every scan flip-flop and clock
 gate. No chain ends on a synchronizer stage.
 
@@ -538,8 +539,8 @@ Runs r02 to r04 kept r01's derived outline of 398.25 x 79.65 um while the
 flow's fixes were made. The layouts after r04, of rev A and of rev B, take
 the frozen outline, with the pins, macros and power grid placed in it as
 described below. Run r06, the first whole sign-off in it, measured 40.0% at
-placement and 43.8% routed (floorplan check). Rev B's 4,000 or so CRC cells
-add about 1.2 points of utilization.
+placement and 43.8% routed (floorplan check). Rev B's first layout, run
+b01, measured 41.5% at placement and 45.6% routed.
 
 Macro band
 ~~~~~~~~~~
@@ -927,9 +928,10 @@ inside the 794 ps of a register-to-register path. The review of rev B
 (row B1) estimated about 770 ps once fanout buffering and wire are counted.
 In run b01 synthesis sized the step to just meet the clock, 17 gates deep,
 and the repair after the clock tree kept it met with SLVT cells on its XOR
-trees, so no further pipeline stage was needed. The matrices are computed from the polynomial
-by constant functions in the RTL, so that synthesis sees one balanced XOR
-tree for each output bit instead of a serial chain of 256 bit steps.
+trees, so no further pipeline stage was needed. The matrices are computed
+from the polynomial by constant functions in the RTL, so that synthesis sees
+one balanced XOR tree for each output bit instead of a serial chain of 256
+bit steps.
 
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
@@ -938,9 +940,10 @@ The requirements plan rev B at about 8% more logic, near 54,000 placed
 cells, and near 48% utilization in rev A's outline. Scaling the whole 44% by
 54,000 / 50,000 gives 47.5%, and because the macros and taps do not grow
 the cells alone add less, so 48% is an upper planning figure. The first rev
-B layout (run b01) measured the real growth. Synthesis gave 63,056 cells,
-4,278 (7.3%) more than rev A, where one balanced tree per output bit would
-take about 6,300 two-input XORs, because it shares terms between the trees.
+B layout (run b01) measured the real growth. Synthesis gave 63,040 standard
+cells, 4,278 (7.3%) more than rev A's 58,762. Separate balanced trees for
+every output bit would take about 6,100 two-input XORs, and synthesis shares
+terms between the trees.
 After the clock tree rev B has 78,533 cells against rev A's 74,395, and the
 routed block fills 45.6% of the core against rev A's 43.8%.
 

@@ -78,7 +78,7 @@ var
   ntx : array [Core] of Port;
   draining : boolean;
 
--- helpers
+-- functions
 
 function Complete(t : Tracker) : boolean;
 begin
