@@ -208,9 +208,11 @@ showed are rows B1 to B5.
        synthesis estimate), the placement read -55.4 ps and the trial global
        route -91.3 ps before any repair, and the repair after the clock tree
        closed it with SLVT on the XOR trees (worst setup at SS +1.2 ps, on a
-       port input path). Moving the message words to the top lanes, so that
-       no U is needed, stays the fix if the extracted timing misses.
-     - run b01, rev B sign-off setup at SS
+       port input path). Sign-off of the routed block passed setup at SS
+       with +7.9 ps, again on a port input path. Moving the message words to
+       the top lanes, so that no U is needed, remains the fix if a later
+       layout misses on the CRC.
+     - run b01 and its whole sign-off (setup at SS)
    * - B2
      - One balanced tree per output bit needs about 4,660 two-input XORs for
        M and 1,460 for U, so with the selects and registers rev B adds about

@@ -1,14 +1,16 @@
 Integration notes
 =================
 
-Mynah-NTX is a hardened ASAP7 block of 417.96 x 85.32 um (the frozen outline
-of the specification, section "RTL freeze and the frozen outline", in which
-run r06 is laid out) that you place as a
-strip between a cluster's 16 cores (north) and its mesh stop in the mesh row
-(south). It takes the cores' message stores on its north edge and sends
-flits to the mesh stop on its south edge. This page lists what the block
-needs from the chip around it and the views that you get. The behaviour at
-the pins is specified in "Mynah-NTX interface".
+Mynah-NTX is a hardened ASAP7 block of 417.96 x 85.32 um (core 415.80 x
+83.16 um, the frozen outline of the specification, section "RTL freeze and
+the frozen outline") that you place as a strip between a cluster's 16 cores
+(north) and its mesh stop in the mesh row (south). It takes the cores'
+message stores on its north edge and sends flits to the mesh stop on its
+south edge. It ships in two revisions with the same outline, pins, macro
+placement and power grid: rev A (run r06, signed off again as r07) and
+rev B, which adds a CRC-32C to every message (run b01). This page lists
+what the block needs from the chip around it and the views that you get.
+The behaviour at the pins is specified in "Mynah-NTX interface".
 
 Neighbours
 ----------
@@ -52,7 +54,28 @@ Clocks and test
 
 Connect ``clk_core`` (1.1 GHz) to the chip's functional clock tree. Its pin
 lies near the centre of the south edge, and the block's own tree starts
-there. The Liberty views carry the block's clock insertion delay, so you can
+there. The port budgets count from the mean clock arrival at the block's
+registers, which sign-off measured as follows (``clock_arrival`` figures,
+func mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Revision (run)
+     - SS
+     - TT
+     - FF
+   * - Rev A (r07)
+     - 313 ps
+     - 236 ps
+     - 195 ps
+   * - Rev B (b01)
+     - 336 ps
+     - 255 ps
+     - 210 ps
+
+The Liberty views carry the block's clock insertion delay, so you can
 balance the chip's registers on the port paths against it.
 
 ``clk_scan`` (100 MHz, asynchronous to ``clk_core``) is used for scan shift
@@ -61,10 +84,12 @@ only. ``scan_mode`` selects it through a plain clock mux, so change
 Hold ``scan_mode`` and ``scan_en`` at 0 in functional mode, and reset the
 block after every shift.
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold about 720
-flip-flops each. The scan flip-flops have only an inverted output, so each
-chain inverts its data once per flip-flop. The exact chain lengths follow
-from the stitched netlist.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan
+flip-flops have only an inverted output, so each chain inverts its data once
+per flip-flop. The chain lengths, from the stitched netlists, are 858 and
+859 flip-flops in rev A (13,741 in all, run r07's scan shift simulation)
+and 861 in every chain of rev B (13,776 in all, run b01). The two reset
+synchronizer flip-flops are on no chain.
 
 Pins and layers
 ---------------
@@ -113,19 +138,38 @@ rails, because the block has no other supply pins.
 
 The static IR drop may be at most 3% of the supply on each rail, and the
 drops of the chip and the block add. The block keeps its own drop, from its
-M9 straps to its cells, within 1% (0.70% on VDD and 0.65% on VSS in run
-r06's sign-off, at 80.2 mW). Your grid must keep the drop from the bumps to
-the block's straps within 2% at the block's power from its sign-off report.
-There are 40 strap shapes a rail, five VDD and VSS sets for each pair of
-SRAMs. That power counts 1.5 mW on top of the Liberty power of each of the
-16 SRAMs.
+M9 straps to its cells, within 1%. Your grid must therefore keep the drop
+from the bumps to the block's straps within 2% at the block's power. There
+are 40 strap shapes a rail, five VDD and VSS sets for each pair of SRAMs.
+Sign-off's power counts 1.5 mW on top of the Liberty power of each of the
+16 SRAMs, on its workload at 1.1 GHz (all 16 ports busy):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Revision (run)
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - Rev A (r07)
+     - 80.2 mW
+     - 0.70% (4.9 mV)
+     - 0.65% (4.5 mV)
+   * - Rev B (b01)
+     - 85.3 mW
+     - 0.90% (6.3 mV)
+     - 0.67% (4.7 mV)
 
 Hand-off views
 --------------
 
-``make views`` builds rev A's views from a clean checkout into
-``build/views/mynah_ntx/``. Rev B is not laid out yet; its views will go to
-``build/views/mynah_ntx_revb/``.
+``make views`` builds the views of both revisions from a clean checkout, rev
+A's into ``build/views/mynah_ntx/`` and rev B's into
+``build/revb/views/mynah_ntx/``, and then checks that rev B's abstract and
+macros are rev A's (``checks/revision_match.py``: the LEF's size and every
+pin's name, direction, use, layer and shapes, and each SRAM's name, place
+and orientation). Both folders hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +196,14 @@ Hand-off views
      - ``mynah_ntx.func.sdc`` and ``mynah_ntx.shift.sdc``, which stand alone
        and read no other file. Each port delay counts from the clock pin of
        the register nearest the mean clock arrival (``-reference_pin``), so
-       you must time them with the block's netlist and SPEF.
-       They are written from the project's constraints
-       (``constraints/mynah_ntx.sdc``), which are not a view because they
-       read a helper of the sign-off tools.
+       you must time them with the block's netlist and SPEF. They are
+       written from the project's constraints (``constraints/mynah_ntx.sdc``)
+       on the revision's final layout with its parasitics and the three
+       corners loaded, where the timer resolves the mean clock arrival to one
+       register's clock pin. Each file is then read back in a fresh session
+       and must give the same worst setup and hold slack at SS and the same
+       slack at every port. The constraints themselves are not a view,
+       because they source a script of the sign-off tools.
    * - Reports
      - ``reports/timing_summary.rpt`` (worst setup and hold slack of each
        mode and corner) and ``reports/ir_summary.rpt`` (worst static drop
@@ -165,14 +213,21 @@ Hand-off views
 Rev A and rev B
 ---------------
 
-Rev A signs off first. Rev B adds a CRC-32C of each message in the tail flit's
-sideband, which rev A drives with zero, and its ``ID`` register reads
-0x4E545842 instead of 0x4E545841. The mesh stop can therefore check the CRC
-only with rev B.
+Rev B adds a CRC-32C of each message in the tail flit's sideband, which rev
+A drives with zero, and its ``ID`` register reads 0x4E545842 instead of
+0x4E545841. The mesh stop can check the CRC with rev B only. It computes the
+CRC-32C of words 0 to length - 1 (the length is in the head's sideband,
+bits [11:8]) as "Mynah-NTX interface", section "Flits", defines it, for
+configuration responses too, and compares it with the tail's
+``mesh_side``. What the mesh stop does on a mismatch is its own choice, as
+the block neither sees nor repeats it.
 
-Both revisions have the same outline, pins, macro placement and power grid,
-and sign-off checks that rev B's outline and pins equal rev A's. You can
-replace rev A with rev B without changing the chip's floorplan, pin
-connections or grid. The standard cells are placed and routed again, so you
-must take rev B's netlist, Liberty, SPEF and GDS and time and check the chip
-with them.
+Both revisions have the same outline, pins, macro placement and power grid.
+Sign-off's frozen check holds rev B's outline, ports, pin shapes and pin
+order, and every wire and via on M8, M9 and the via layers between M7 and
+M9, to rev A's final layout, and ``make views`` compares the two abstracts
+and the SRAM placements. To replace rev A with rev B, keep the chip's
+floorplan, pin connections and grid, and swap in rev B's netlist, Liberty,
+SPEF, SDCs and GDS. The standard cells are placed and routed again, so time
+and check the chip with rev B's views, and switch the mesh stop's CRC check
+on only with rev B.

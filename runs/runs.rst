@@ -160,7 +160,29 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 11,266
      - `r05 and r06: frozen outline <r05_frozen_outline.rst>`_
+   * - r07
+     - whole sign-off of r06's layout under the new limits (die area goal): SIGNOFF PASS, 29 checks; own checks pass on a byte-identical rebuild
+     - 58,762 synth, 80,403 final
+     - +62.1 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,266
+     - `r07: rev A under the new limits <r07_new_lock.rst>`_
+   * - b01
+     - rev B, from rev A's floorplan database: whole sign-off with --record: SIGNOFF PASS, 29 checks, frozen included; own checks pass
+     - 63,040 synth, 78,533 after the tree, 84,387 final
+     - +7.9 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0 after the tree
+     - 0 router, 0 deck
+     - 11,900
+     - `b01: the first rev B layout <b01_first_revb_layout.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
-with. It is written by ``signoff run signoff/mynah_ntx.toml --record``, last
-by run r06's whole sign-off (``make signoff SIGNOFF_FLAGS=--record``).
+with, a set for each revision. It is written by ``signoff run CONFIG
+--record``: rev A's by run r06's whole sign-off (``make signoff
+SIGNOFF_FLAGS=--record``), rev B's by run b01's whole sign-off
+(``signoff run signoff/mynah_ntx_revb.toml --record``).
