@@ -106,7 +106,7 @@ Pins and layers
      - ``core_*``, core 0 at the west end to core 15 at the east end, each
        core's 78 pins within its sixteenth of the edge
      - 1,248
-     - M5, about 0.30 um
+     - M5, about 0.33 um
    * - South
      - scan ports to the west, clock and reset near the centre, ``mesh_*``
        around the centre, ``cfg_*`` east of them

@@ -80,8 +80,10 @@ to the mesh pins.
      -
 
 The plan estimated about 49,000 cells and 11,500 flip-flops at synthesis,
-and about 55,000 once placed. The first synthesis at 8 slots gave 56,478
-cells and 13,097 flip-flops, and the first placement 63,444 cells (run p01).
+and about 55,000 once placed. The first synthesis at 8 slots gave 64,148
+cells and 15,161 flip-flops (run s01), and with its registers trimmed 56,478
+cells and 13,097 flip-flops (run s02). The first placement had 63,444 cells
+(run p01).
 About 11,000 of the cells are inverters, because every ASAP7 flip-flop has
 only an inverted output. The trackers (1,130 cells each against 450) and the
 configuration unit (2,370 against 1,500) are the units furthest over.
@@ -232,8 +234,9 @@ Returns
 A slot owes one return for each accepted commit and one for each squash,
 dropped squashes included, so the count never exceeds 2. Returns are
 delivered only while the slot is FREE, one a cycle for each core, and two
-owed returns give two pulses. With 8 slots a core has at most 16 returns
-pending, which is why a return can wait up to 15 cycles.
+owed returns give two pulses. With 6 slots a core has at most 12 returns
+pending, which is why a return can wait up to 11 cycles (2 x
+``SLOTS_PER_CORE`` - 1).
 
 A freed slot can't be written again before the read of its tail has
 finished. The return pulse is registered a cycle after the tail read is

@@ -6,20 +6,20 @@ cycle later, runs the gather as two kept 256-bit chains through the banks,
 and has ``SLOTS_PER_CORE`` = 6. Synthesis reserves 250 ps for the strip wire
 on both crossbar paths.
 
-==============================  ================  ================
-Figure                          p01 (8 slots)     p02 (6 slots)
-==============================  ================  ================
-Cells at synthesis              56,478            58,554
-Flip-flops                      13,097            13,743
-Worst slack at synthesis        -143 ps           -40 ps
-Placed cells                    63,444            63,967
-Utilization                     43.8%             43.7%
-LVT, RVT, SLVT                  29.8, 68.3, 2.0%  25.5, 74.5, 0.1%
-WNS / TNS at placement          -97.5 ps / -1.2 ns  -287.9 ps / -3.8 ns
-WNS / TNS at global route       -202.7 ps / -41 ns  -322.9 ps / -4.2 ns
-Overflow                        19,356            4,996
-Worst cut                       75.6%             63.3% (x = 199 um)
-==============================  ================  ================
+=========================  ==================  ===================
+Figure                     s02, p01 (8 slots)  s03, p02 (6 slots)
+=========================  ==================  ===================
+Cells at synthesis         56,478              58,554
+Flip-flops                 13,097              13,743
+Worst slack at synthesis   -143 ps             -40 ps
+Placed cells               63,444              63,967
+Utilization                43.8%               43.7%
+LVT, RVT, SLVT             29.8, 68.3, 2.0%    25.5, 74.5, 0.1%
+WNS / TNS at placement     -97.5 ps / -1.2 ns  -287.9 ps / -3.8 ns
+WNS / TNS at global route  -202.7 ps / -41 ns  -322.9 ps / -4.2 ns
+Overflow                   19,356              4,996
+Worst cut                  75.6%               63.3% (x = 199 um)
+=========================  ==================  ===================
 
 The chained gather took the overflow from 19,356 to 4,996 and the worst cut
 from 75.6% to 63.3% of the free tracks (M2 659 of 1,333, M4 797 of 1,070,

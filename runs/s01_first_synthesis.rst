@@ -4,15 +4,15 @@ s01 and s02: first synthesis
 The first complete RTL was synthesized flat at the slow corner with LVT,
 RVT and SLVT libraries and registers kept by name.
 
-============================  ========  ========
-Figure                        s01       s02
-============================  ========  ========
-Cells                         64,148    56,478
-Flip-flops                    15,161    13,097
-Inverters                     about 12,100  11,325
-Worst slack, ideal clock      -84 ps    -143 ps
-Total negative slack          -2.5 ns   -2.1 ns
-============================  ========  ========
+========================  ============  =======
+Figure                    s01           s02
+========================  ============  =======
+Cells                     64,148        56,478
+Flip-flops                15,161        13,097
+Inverters                 about 12,100  11,325
+Worst slack, ideal clock  -84 ps        -143 ps
+Total negative slack      -2.5 ns       -2.1 ns
+========================  ============  =======
 
 The flip-flop count was 3,700 over the plan's 11,500 in s01. Each port held a
 64-bit request register beside its FIFO, and several valid-qualified
