@@ -556,7 +556,9 @@ with the core's west and east edges. Bank b is the b-th macro from the west,
 so pair p holds banks 2p and 2p + 1. The channel width follows from the
 outline::
 
-    channel = (W - 16 x 8.36) / 8 = (376 - 133.8) / 8 = 30.3 um
+    channel = (W - 16 x 8.36) / 8 = (415.8 - 133.8) / 8 = 35.3 um
+
+in the frozen outline (30.3 um in the first plan's 376 um).
 
 Each channel holds the arbiters, write muxes and write registers of its two
 banks, beside the pins that they drive.
@@ -601,7 +603,8 @@ All signal pins are on M5 on the two long edges. The short edges have none.
      - ``core_*`` of cores 0 to 15, west to east, 78 each (valid 1, op 2,
        slot 3, word 3, data 64, credit 1, free valid 1, free slot 3)
      - 1,248
-     - 376 / 1,248 = 0.30 um, about one pin per six tracks of 0.048 um
+     - 415.8 / 1,248 = 0.33 um, about one pin per seven tracks of
+       0.048 um
    * - South
      - ``mesh_*`` 290 around the centre, ``cfg_*`` 34 east of them,
        ``clk_core`` and ``rst_core_n`` near the centre, ``clk_scan``,
@@ -614,7 +617,7 @@ All signal pins are on M5 on the two long edges. The short edges have none.
      - 0
      -
 
-Each core's 78 pins fit in its 23.5 um sixteenth at six tracks (22.5 um).
+Each core's 78 pins fit in its 26.0 um sixteenth at six tracks (22.5 um).
 
 Layers
 ~~~~~~
@@ -663,7 +666,7 @@ which is 128 at the centre. With the commit queue heads and the read control,
 which run from every core to the centred scheduler and back, the centre cut
 carries about 350 request, grant, commit and address wires.
 
-.. list-table:: Horizontal tracks at a cut through a macro (75 um core)
+.. list-table:: Horizontal tracks at a cut through a macro (first plan, 75 um core)
    :header-rows: 1
 
    * - Layer
