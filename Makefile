@@ -69,6 +69,8 @@ ci:
 	$(MAKE) eq EQ_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v
 	$(MAKE) scan-shift vt-census LAST_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v LAST_DEF=$(PLACE_DIR)/$(DESIGN).place.def
 	$(MAKE) signoff-early
+	$(MAKE) revb-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_revb.toml --early $(REVB_BUILD)/synth/$(DESIGN).v
 
 # Stream the GDS with KLayout, with the platform's layer map and the cells' own layouts as instances.
 # The SRAM has no layout in the platform, so its cell stays empty.

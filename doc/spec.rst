@@ -1136,7 +1136,8 @@ lock,design,bench,coverage,mutants`` and ``signoff run
 signoff/mynah_ntx_revb.toml --only lock,design,bench``, the flow through
 placement of rev A with the floorplan check, the equivalence check of the
 placed netlist, the scan shift simulation and the Vt census of the placed
-design, and ``signoff run --early`` on the placed DEF. ``make signoff``
+design, ``signoff run --early`` on rev A's placed DEF and on rev B's
+synthesized netlist. ``make signoff``
 rebuilds both revisions from a clean checkout to GDS and runs the command
 and the project's own checks for each. The design is signed off when one
 such run gives ``SIGNOFF PASS`` for both revisions and the project's own
