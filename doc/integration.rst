@@ -8,7 +8,9 @@ the frozen outline") that you place as a strip between a cluster's 16 cores
 message stores on its north edge and sends flits to the mesh stop on its
 south edge. It ships in two revisions with the same outline, pins, macro
 placement and power grid: rev A (run r06, signed off again as r07) and
-rev B, which adds a CRC-32C to every message (run b01). This page lists
+rev B, which adds a CRC-32C to every message (run b01). Release 1.0
+rebuilt and signed off both from a clean checkout (runs r08 and b02), with
+the same layouts and figures. This page lists
 what the block needs from the chip around it and the views that you get.
 The behaviour at the pins is specified in "Mynah-NTX interface".
 

@@ -1187,3 +1187,22 @@ checks pass.
    * - Control outputs after reset
      - never unknown
      - four-state simulation
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Contents
+   * - 1.0
+     - Rev A, the frozen RTL in the frozen outline (layout of run r06), and
+       rev B, the CRC-32C drop as a patch of rev A's RTL and testbench in
+       the same outline, pins, macro placement and power grid (layout of
+       run b01). Both signed off from a clean checkout of commit
+       ``453bdb9`` with the release bars (runs r08 and b02), with the
+       hand-off views of both revisions: GDS, abstract, Liberty at SS, TT
+       and FF, netlist, parasitics, a stand-alone SDC for each mode, and
+       timing and IR summaries.

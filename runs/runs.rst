@@ -180,6 +180,26 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 11,900
      - `b01: the first rev B layout <b01_first_revb_layout.rst>`_
+   * - r08
+     - release 1.0 from a clean checkout, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks and views pass
+     - 58,762 synth, 80,403 final
+     - +62.1 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,266
+     - `release 1.0 <release_1_0.rst>`_
+   * - b02
+     - release 1.0, same run: SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - 63,040 synth, 84,387 final
+     - +7.9 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,900
+     - `release 1.0 <release_1_0.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
 with, a set for each revision. It is written by ``signoff run CONFIG
