@@ -4,6 +4,8 @@ LAYPNR ?= laypnr
 PNR_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PNR_SDC ?= constraints/$(DESIGN).sdc
 PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
+# The grade's period joins every stage's digest, since the constraints read it from the environment.
+PNR_WORDS := $(PNR_VERSION)$(if $(CORE_PERIOD), period=$(CORE_PERIOD))
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
@@ -35,7 +37,7 @@ define draw
 @echo "Picture $(2)"
 endef
 
-PNR_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard tools/pnr_hooks/*.tcl) tools/pnr.mk
+PNR_COMMON := flow/settings.tcl $(FLOW_GRADE) flow/setup.tcl $(wildcard tools/pnr_hooks/*.tcl) tools/pnr.mk
 
 # Floorplan, pins, macros, power grid and scan swap. With FLOORPLAN_START, an earlier revision's floorplan
 # database instead, which takes on the new netlist and keeps its outline, pins, macros, taps and grid.
@@ -46,7 +48,7 @@ FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON) $(FLOORPLAN_SCRIPT) 
 FLOORPLAN_OUTPUTS := $(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb $(FLOORPLAN_DIR)/$(DESIGN).floorplan.def
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(PNR_NETLIST) $(PNR_SDC) $(FLOORPLAN_START) FORCE
-	$(call write_digest,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(FLOORPLAN_INPUTS),$(PNR_WORDS))
 
 $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.sha256
 	$(call run_stage,$(FLOORPLAN_SCRIPT),floorplan,$(if $(FLOORPLAN_START),PREVIOUS_DB=$(FLOORPLAN_START)))
@@ -57,7 +59,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/$(DESIGN).floorplan.def $(PNR_SDC) $(PNR_COMMON
 PLACE_OUTPUTS := $(PLACE_DIR)/$(DESIGN).place.odb $(PLACE_DIR)/$(DESIGN).place.def $(PLACE_DIR)/$(DESIGN).place.v
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_OUTPUTS) FORCE
-	$(call write_digest,$(PLACE_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(PLACE_INPUTS),$(PNR_WORDS))
 
 $(PLACE_OUTPUTS) &: $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,flow/place.tcl,place,PREVIOUS_DB=$(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb)
@@ -69,7 +71,7 @@ GRT_INPUTS := $(PLACE_DIR)/$(DESIGN).place.def $(PNR_SDC) $(PNR_COMMON) flow/glo
 GRT_OUTPUTS := $(GRT_DIR)/$(DESIGN).grt.odb $(GRT_DIR)/$(DESIGN).grt.def
 
 $(GRT_DIR)/inputs.sha256: $(PLACE_OUTPUTS) FORCE
-	$(call write_digest,$(GRT_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(GRT_INPUTS),$(PNR_WORDS))
 
 $(GRT_OUTPUTS) &: $(GRT_DIR)/inputs.sha256
 	$(call run_stage,flow/global_route.tcl,global_route,PREVIOUS_DB=$(PLACE_DIR)/$(DESIGN).place.odb)
@@ -87,7 +89,7 @@ CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).place.def $(PNR_SDC) $(PNR_COMMON) flow/cor
 CTS_OUTPUTS := $(CTS_DIR)/$(DESIGN).cts.odb $(CTS_DIR)/$(DESIGN).cts.def
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_OUTPUTS) FORCE
-	$(call write_digest,$(CTS_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(CTS_INPUTS),$(PNR_WORDS))
 
 $(CTS_OUTPUTS) &: $(CTS_DIR)/inputs.sha256
 	$(call run_stage,flow/cts.tcl,cts,PREVIOUS_DB=$(PLACE_DIR)/$(DESIGN).place.odb)
@@ -97,7 +99,7 @@ ROUTE_INPUTS := $(CTS_DIR)/$(DESIGN).cts.def $(PNR_SDC) $(PNR_COMMON) flow/corne
 ROUTE_OUTPUTS := $(ROUTE_DIR)/$(DESIGN).route.odb $(ROUTE_DIR)/$(DESIGN).route.def
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_OUTPUTS) FORCE
-	$(call write_digest,$(ROUTE_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(ROUTE_INPUTS),$(PNR_WORDS))
 
 $(ROUTE_OUTPUTS) &: $(ROUTE_DIR)/inputs.sha256
 	$(call run_stage,flow/route.tcl,route,PREVIOUS_DB=$(CTS_DIR)/$(DESIGN).cts.odb)
@@ -107,7 +109,7 @@ ECO_INPUTS := $(ROUTE_DIR)/$(DESIGN).route.def $(PNR_SDC) $(PNR_COMMON) flow/cor
 ECO_OUTPUTS := $(ECO_DIR)/$(DESIGN).eco.odb $(ECO_DIR)/$(DESIGN).eco.def
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_OUTPUTS) FORCE
-	$(call write_digest,$(ECO_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(ECO_INPUTS),$(PNR_WORDS))
 
 $(ECO_OUTPUTS) &: $(ECO_DIR)/inputs.sha256
 	$(call run_stage,flow/eco.tcl,eco,PREVIOUS_DB=$(ROUTE_DIR)/$(DESIGN).route.odb)
@@ -117,7 +119,7 @@ FINAL_INPUTS := $(ECO_DIR)/$(DESIGN).eco.def $(PNR_SDC) $(PNR_COMMON) flow/corne
 FINAL_OUTPUTS := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_OUTPUTS) FORCE
-	$(call write_digest,$(FINAL_INPUTS),$(PNR_VERSION))
+	$(call write_digest,$(FINAL_INPUTS),$(PNR_WORDS))
 
 $(FINAL_OUTPUTS) &: $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,flow/finish.tcl,final,PREVIOUS_DB=$(ECO_DIR)/$(DESIGN).eco.odb)
@@ -137,7 +139,7 @@ VIEW_RUN = PREVIOUS_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_DIR=$(VIEW_OUT) VIEW_SDC=
     PNR_HOOKS=tools/pnr_hooks $(LAYPNR) --no-guess -exit flow/views.tcl
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_OUTPUTS) FORCE
-	$(call write_digest,$(FINAL_DIR)/$(DESIGN).def $(PNR_SDC) flow/settings.tcl flow/views.tcl tools/pnr.mk,$(PNR_VERSION))
+	$(call write_digest,$(FINAL_DIR)/$(DESIGN).def $(PNR_SDC) flow/settings.tcl $(FLOW_GRADE) flow/views.tcl tools/pnr.mk,$(PNR_WORDS))
 
 $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).spef &: $(VIEWS_DIR)/inputs.sha256
 	@mkdir -p $(VIEW_OUT)
