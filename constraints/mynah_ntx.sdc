@@ -14,7 +14,11 @@ set core_clocked [expr {$mode ne "shift"}]
 set scan_clocked [expr {$mode ne "func"}]
 
 # Clock clk_core
+# The 1.2 GHz grade gives its period in ps through CORE_PERIOD.
 set core_period 909
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 if {$core_clocked} {
     create_clock -name clk_core -period $core_period [get_ports clk_core]
 }

@@ -237,7 +237,7 @@ while {1} {
 # Repair setup, the slew and load limits that setup repair leaves, then hold, at all corners. Hold repair
 # may use the kit's delay cells, which give several buffers' delay in one cell, because about 1,500 port
 # inputs need some 60 ps each at the fast corner.
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_design
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -35,8 +35,8 @@ proc measure {label} {
 set_thread_count $route_thread_count
 lassign [measure before] setup hold limit_count markers
 
-# Leave a clean database as it is, with hold judged against the repair margin.
-if {$setup >= 0 && $hold >= $hold_margin && $limit_count == 0 && $markers == 0} {
+# Leave a clean database as it is, with setup and hold judged against the repair margins.
+if {$setup >= $setup_margin && $hold >= $hold_margin && $limit_count == 0 && $markers == 0} {
     puts "ECO: nothing to mend"
 } else {
     # Repair on the extracted wires with the fillers out, inside an incremental global route, so that
@@ -44,7 +44,7 @@ if {$setup >= 0 && $hold >= $hold_margin && $limit_count == 0 && $markers == 0} 
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup {*}$setup_repair_options
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells

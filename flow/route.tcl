@@ -32,7 +32,7 @@ report_timing_at "at global route" [file join $stage_dir global_route_timing.rpt
 # of the strip, and route the changed nets again.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -67,6 +67,9 @@ set clock_ndr none
 # Sign-off's extraction read up to 5.5 ps less hold at the fast corner than the flow's own in run r01, where
 # four input paths into the ports missed by up to 4.9 ps, so every repair leaves 15 ps.
 set hold_margin 15
+# Setup repair aims at zero slack, and the ECO stage judges setup against zero, unless a grade sets a
+# margin in ps.
+set setup_margin 0
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set budgeted_ports {core_* mesh_* cfg_*}
 set slvt_share_limit 0.28
@@ -118,3 +121,9 @@ set plain_flop_pattern {DFFHQNx*_ASAP7_75t_*}
 # track short near the configuration pins. At 0.45 it spreads the cells into the ends and routes without
 # overflow, for about the same slack at global route.
 set place_density 0.45
+
+# grade settings
+# A faster grade of the block gives its own values in a file of its own, read last.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
+}

@@ -8,6 +8,10 @@ file mkdir $stage_dir
 
 set_thread_count $thread_count
 
+# Pass a setup margin to the repairs only where a grade sets one, so that the released layouts are made
+# by the same commands as before.
+set setup_repair_options [expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
+
 # name a result of this stage
 proc stage_file {suffix} {
     return [file join $::stage_dir $::design_name.$suffix]
