@@ -13,6 +13,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all
 all: grt floorplan-check gds
 
+# The grade's clock period in ps and its own layout settings, which the constraints and the flow read
+# from the environment. Rev A and rev B leave both unset.
+CORE_PERIOD ?=
+FLOW_GRADE ?=
+ifneq ($(CORE_PERIOD),)
+export CORE_PERIOD
+endif
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
+
 # Rewrite a stage's digest only when it changes, so that the stage is redone when the content of its inputs
 # or the tool's version changes, and never for file dates alone.
 # $(1): input files, $(2): further words, such as the tool's version
@@ -65,12 +76,16 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci
 	$(MAKE) revb-sources
 	$(SIGNOFF) run signoff/$(DESIGN)_revb.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb
+	$(MAKE) revb1200-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_revb_1200.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb1200
 	$(MAKE) ci-flow
 	$(MAKE) eq EQ_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v
 	$(MAKE) scan-shift vt-census LAST_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v LAST_DEF=$(PLACE_DIR)/$(DESIGN).place.def
 	$(MAKE) signoff-early
 	$(MAKE) revb-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_revb.toml --early $(REVB_BUILD)/synth/$(DESIGN).v
+	$(MAKE) revb1200-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_revb_1200.toml --early $(REVB1200_BUILD)/synth/$(DESIGN).v
 
 # Stream the GDS with KLayout, with the platform's layer map and the cells' own layouts as instances.
 # The SRAM has no layout in the platform, so its cell stays empty.
@@ -105,7 +120,7 @@ HANDOFF_VERSION = $(strip $(shell $(OPENROAD) -version 2>/dev/null | head -n 1))
 
 $(VIEWS_DIR)/handoff_sdc.sha256: $(FINAL_DIR)/$(DESIGN).def $(VIEW_OUT)/$(DESIGN).spef FORCE
 	$(call write_digest,$(FINAL_DIR)/$(DESIGN).def $(VIEW_OUT)/$(DESIGN).spef constraints/$(DESIGN).sdc \
-	    flow/handoff_sdc.tcl flow/settings.tcl,$(HANDOFF_VERSION))
+	    flow/handoff_sdc.tcl flow/settings.tcl $(FLOW_GRADE),$(HANDOFF_VERSION)$(if $(CORE_PERIOD), period=$(CORE_PERIOD)))
 
 $(HANDOFF_SDCS): $(VIEW_OUT)/$(DESIGN).%.sdc: $(VIEWS_DIR)/handoff_sdc.sha256
 	@echo "Writing the $* hand-off SDC with OpenROAD $(HANDOFF_VERSION)"
@@ -132,12 +147,16 @@ views:
 	$(MAKE) views-level
 	$(MAKE) revb-views-level
 	$(MAKE) revision-match
+	$(MAKE) revb1200-views-level
+	$(MAKE) revb1200-revision-match
 
-# hold rev B's macros and abstract to rev A's
+# hold rev B's macros and abstract, or the grade's, to rev A's
+MATCH_BUILD ?= $(REVB_BUILD)
+
 revision-match:
 	$(PYTHON) checks/revision_match.py --macro-master 'fakeregfile_.*' \
-	  --def $(REVA_BUILD)/final/$(DESIGN).def $(REVB_BUILD)/final/$(DESIGN).def \
-	  --lef $(REVA_BUILD)/views/$(DESIGN)/$(DESIGN).lef $(REVB_BUILD)/views/$(DESIGN)/$(DESIGN).lef
+	  --def $(REVA_BUILD)/final/$(DESIGN).def $(MATCH_BUILD)/final/$(DESIGN).def \
+	  --lef $(REVA_BUILD)/views/$(DESIGN)/$(DESIGN).lef $(MATCH_BUILD)/views/$(DESIGN)/$(DESIGN).lef
 
 # Hand-off views of one revision: GDS, abstract, a timing model for each corner, netlist, parasitics,
 # constraints and the SDC of each mode. The sign-off summaries join them once a sign-off run has reported.
@@ -158,7 +177,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-level
 signoff:
 	@status=0; $(MAKE) signoff-level || status=1; $(MAKE) revb-signoff-level || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A or rev B"; fi; exit $$status
+	$(MAKE) revb1200-signoff-level || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A, rev B or the 1.2 GHz grade"; fi; exit $$status
 
 signoff-level: $(GDS_FILE) $(FINAL_OUTPUTS) $(SYNTH_NETLIST)
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -202,6 +222,42 @@ revb-signoff-level: views-level
 # Not phony, so that make finds the recipe by the pattern
 revb-%: $(REVB_STAMP) $(FLOORPLAN_OUTPUTS)
 	$(REVB_MAKE) $*
+
+# Rev B's 1.2 GHz grade: rev B's sources with the patches in eco/revb1200 on top, the clock period given
+# to the constraints by CORE_PERIOD, and the grade's own layout settings. Its layout starts from rev A's
+# floorplan database, as rev B's does. Any target runs for the grade as revb1200-TARGET, in build/revb1200.
+REVB1200_BUILD ?= $(BUILD)/revb1200
+REVB1200_SRC := $(REVB1200_BUILD)/src
+REVB1200_PATCHES := $(REVB_PATCHES) $(sort $(wildcard eco/revb1200/*.patch))
+REVB1200_STAMP := $(REVB1200_SRC)/applied
+
+$(REVB1200_SRC)/inputs.sha256: FORCE
+	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(REVB1200_PATCHES),)
+
+$(REVB1200_STAMP): $(REVB1200_SRC)/inputs.sha256
+	@rm -rf $(REVB1200_SRC)/rtl $(REVB1200_SRC)/tb
+	@cp -r rtl tb $(REVB1200_SRC)/
+	@for patch in $(REVB1200_PATCHES); do echo "Applying $$patch"; \
+	  patch -s -d $(REVB1200_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@touch $@
+
+.PHONY: revb1200-sources
+revb1200-sources: $(REVB1200_STAMP)
+
+REVB1200_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB1200_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) \
+    RTL_DIR=$(REVB1200_SRC)/rtl SYNTH_DIR=$(REVB1200_BUILD)/synth CORE_PERIOD=833 FLOW_GRADE=flow/grade_1200.tcl \
+    EQ_DIR=$(REVB1200_BUILD)/eq EQ_NETLIST=$(REVB1200_BUILD)/place/$(DESIGN).place.v \
+    FLOORPLAN_START=$(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb SIGNOFF_CONFIG=signoff/$(DESIGN)_revb_1200.toml \
+    RESET_X_DESIGN=designs/$(DESIGN)_revb_1200.json TARGETS_FIGURES=$(BUILD)/signoff/$(DESIGN)_revb_1200/report.json \
+    SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_revb_1200 MATCH_BUILD=$(REVB1200_BUILD) \
+    TARGETS_UTILIZATION=48 CHECK_UTILIZATION=48 SIGNOFF_QUICK_OUT=$(BUILD)/signoff/quick_revb1200 \
+    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level revision-match"
+
+revb1200-signoff-level revb1200-signoff-quick: $(GDS_FILE)
+revb1200-signoff-level: views-level
+
+revb1200-%: $(REVB1200_STAMP) $(FLOORPLAN_OUTPUTS)
+	$(REVB1200_MAKE) $*
 
 # Timing, limits and clocks alone, for a look between layouts
 SIGNOFF_QUICK_OUT ?= $(BUILD)/signoff/quick
