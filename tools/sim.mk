@@ -13,7 +13,7 @@ SIM_RUN = $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f
 LAST_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(PLACE_DIR)/$(DESIGN).place.v)
 LAST_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(PLACE_DIR)/$(DESIGN).place.def)
 
-.PHONY: scan-shift reset-x vt-census targets
+.PHONY: scan-shift reset-x vt-census targets crc-linear
 
 # shift a pattern through every chain
 SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.rpt
@@ -47,3 +47,14 @@ TARGETS_FIGURES ?= $(BUILD)/signoff/$(DESIGN)/report.json
 targets:
 	OPENROAD=$(OPENROAD) TARGETS_DEF='$(VT_FILES)' TARGETS_CLOCK_TREE='$(TARGETS_CLOCK_TREE)' \
 	  TARGETS_FIGURES='$(TARGETS_FIGURES)' TARGETS_DIR=$(CHECK_DIR)/targets $(PYTHON) checks/targets.py
+
+# The grade's CRC step against rev B's by linearity, on copies of both. With CRC_LINEAR_ARGS=+any_words the
+# flit words beyond the count are set too, and the run must fail.
+CRC_LINEAR_DIR ?= $(BUILD)/formal/copies/grade_crc_linear
+CRC_LINEAR_ARGS ?=
+
+crc-linear: | revb-sources revb1200-sources
+	$(PYTHON) formal/grade_copies.py ntx_crc $(CRC_LINEAR_DIR) --revb $(REVB_SRC)/rtl --grade $(REVB1200_SRC)/rtl
+	printf '%s\n' $(CRC_LINEAR_DIR)/ntx_crc_revb.sv $(CRC_LINEAR_DIR)/ntx_crc_grade.sv formal/grade_crc_linear.sv \
+	  > $(CRC_LINEAR_DIR)/files.f
+	$(SIM_RUN) $(CRC_LINEAR_DIR)/files.f --top grade_crc_linear $(CRC_LINEAR_ARGS)
