@@ -33,3 +33,20 @@ mynah_ntx_revb,setup_slack_ns,0.007906
 mynah_ntx_revb,synth_cells,63040
 mynah_ntx_revb,timed_endpoints,72528
 mynah_ntx_revb,wire_length_um,957817
+mynah_ntx_revb_1200,bench_cycles_per_message,2
+mynah_ntx_revb_1200,bench_uncontended_commit_latency_cycles,8
+mynah_ntx_revb_1200,bench_workload_end_ns,2273.7
+mynah_ntx_revb_1200,bench_workload_start_ns,274.5
+mynah_ntx_revb_1200,cell_area_um2,12120.1
+mynah_ntx_revb_1200,core_area_um2,34577.9
+mynah_ntx_revb_1200,die_area_um2,35660.3
+mynah_ntx_revb_1200,excepted_endpoints,36
+mynah_ntx_revb_1200,exceptions,7
+mynah_ntx_revb_1200,hold_slack_ns,0.012103
+mynah_ntx_revb_1200,max_delays_ns,0.833
+mynah_ntx_revb_1200,period_ns,0.833
+mynah_ntx_revb_1200,power_mw,90.9972
+mynah_ntx_revb_1200,setup_slack_ns,0.047191
+mynah_ntx_revb_1200,synth_cells,62600
+mynah_ntx_revb_1200,timed_endpoints,72928
+mynah_ntx_revb_1200,wire_length_um,971160
