@@ -4,7 +4,8 @@ Design review
 Each row is a fault that a review showed with a concrete failing case (R1 to
 R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 to C8
 from the protocol models and the design's own runs, B1 to B5 in the rev B
-change), with its fix and the run that covers it.
+change, G1 and G2 in the 1.2 GHz grade), with its fix and the run that
+covers it.
 
 The rev B change had its own review of the specification and the interface
 alone. It worked the CRC through bit and byte order, the initial and final
@@ -12,6 +13,15 @@ values, every length from 1 to 8, configuration responses, a squash or a
 reset between head and tail, and a head right behind a tail. Those cases
 held, and both example CRCs of the interface were recomputed. The faults it
 showed are rows B1 to B5.
+
+The 1.2 GHz grade had its own review of the requirements, the specification,
+the interface and the grade's two RTL patches, with the failing classes of
+run g01. It recomputed the budgets at 833 ps, ran rev B's port and the
+grade's side by side for 400,000 cycles of random stores, refusals, retries
+and resets in mid-traffic with no difference at the outputs, and checked the
+grade's CRC step against a bitwise CRC-32C model on 400 messages of every
+length, 200 of them with words beyond the length that are not zero. Those
+cases held. The faults it showed are rows G1 and G2.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +261,24 @@ showed are rows B1 to B5.
        every run, and adds ``+test=crc`` with every length.
      - rev B bench in CI; every run of the rev B testbench fails on the
        rev A RTL
+   * - G1
+     - The block's IR share has almost no room at 1.2 GHz. Rev B read 0.90%
+       at 1.1 GHz with leaf clock buffers at the worst spots, whose power is
+       all dynamic, so the faster clock alone gives 0.98% of the 1% share,
+       before the grade's larger CRC step and repairs. The grid is frozen.
+     - serious
+     - The drop was read on the grade's first routed layout before its
+       whole sign-off: 0.83% on VDD and 0.94% on VSS (run g02), so no change
+       was needed. The targets check holds it to 1% at every sign-off.
+     - run g02 (sign-off's IR check and the targets check)
+   * - G2
+     - The grade's CRC step is about 1.75 times rev B's (12,100 two-input
+       XORs before sharing against 6,100), which the plan did not count, so
+       its area and SLVT share were unknown.
+     - minor
+     - Kept, because it met the period with 59 ps to spare. The
+       specification gives its size, and run g02 measured 46.2% routed
+       utilization (rev B 45.6%) and 8.0% SLVT. The smaller form that the
+       review proposed, which turns the flit by 4 - k words so that one tree
+       serves every count, was not tried.
+     - run g02, the targets check of utilization and the Vt census

@@ -36,8 +36,11 @@ Neighbours
        acceptance of the response messages on the mesh
 
 With a longer mesh loop the block still works, but it sends less than one
-flit a cycle. Full rate then needs ``MESH_CREDITS`` = 2 x ceil((L + 7) / 2)
-for a loop of L cycles, which is a new build of the block.
+flit a cycle. Full rate at a loop of L cycles needs ``MESH_CREDITS`` of at
+least L + 7, and the mesh stop's input buffer must hold that many flits,
+which is a new build of the block. The bench run ``+test=credits`` measures
+full rate at L = 5 and the shortfall at L = 6 (12 flits in every 13 cycles).
+No run measures another ``MESH_CREDITS``.
 
 Reset
 -----
@@ -127,7 +130,13 @@ The port budgets outside the block are 364 ps for the core ports and their
 credits, 409 ps for the mesh port and 455 ps for the configuration port,
 counted from the mean clock arrival at the block's registers. Your
 neighbour's register, its wires and any repeaters must fit in that time.
-Every port is registered at its pin inside the block.
+Every port is registered at its pin inside the block. In rev A and rev B the
+core ports' ``core_op``, ``core_slot`` and ``core_word`` also feed a second
+register through the bank decode and two selects, which keeps the commit
+latency at 8 cycles. That path uses the block's whole share of the period
+and was rev B's worst path at sign-off (+7.9 ps, run b02), so a core port
+whose wires arrive later than its budget fails there first. The 1.2 GHz grade
+captures those pins only in the input register, behind the bank decode.
 
 Power
 -----

@@ -9,7 +9,12 @@ cycle by cycle, except where the page says that the order is free.
 
 All signals are synchronous to the rising edge of ``clk_core`` unless stated
 otherwise. Every output is driven from a flip-flop, and every input is
-captured in a flip-flop at the pin.
+captured in a flip-flop at the pin. In rev A and rev B, ``core_op``,
+``core_slot`` and ``core_word`` also reach a second register of their port
+through about 190 ps of decode and select logic, which lets a store at an
+idle port issue in the next cycle. In the 1.2 GHz grade the port's input
+register takes them through the decode of the store's bank (about 100 ps), and
+no other register reads them. The port budgets hold either way.
 
 Parameters
 ----------
@@ -259,11 +264,12 @@ its credit pulse on ``mesh_credit`` in cycle T + L at the earliest. A credit
 that arrives in cycle X can be used by a pick in cycle X + 2, and a pick in
 cycle P sends its flits in cycles P + 4 and P + 5. The head flit's credit is
 therefore away for L + 6 cycles and the tail's for L + 7. One flit a cycle
-needs ``MESH_CREDITS`` of at least L + 7. With ``MESH_CREDITS`` = 12 the NTX
-runs at full rate for L up to 5, which is the mesh stop's loop. With L = 6
-a pick must wait 13 cycles for the credits of the pick six before it, so the
-NTX sends at most 12 flits in any 13 consecutive cycles, 2.17 cycles a
-message.
+needs ``MESH_CREDITS`` of at least L + 7, and that many are enough. With
+``MESH_CREDITS`` = 12 the NTX runs at full rate for L up to 5, which is the
+mesh stop's loop. With L = 6 a pick must wait 13 cycles for the credits of
+the pick six before it, so the NTX sends at most 12 flits in any 13
+consecutive cycles, 2.17 cycles a message. The bench run ``+test=credits``
+checks both loops. No run builds the NTX with another ``MESH_CREDITS``.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

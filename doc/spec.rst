@@ -368,15 +368,22 @@ so it can be used by a pick two cycles after it arrives.
    * - Both credits usable again
      - P + 7 + L
 
-A pair comes back L + 7 cycles after it was taken. At one pick every two
-cycles, full rate therefore needs::
+A pair comes back L + 7 cycles after it was taken, the head's credit a
+cycle before the tail's. At one pick every two cycles, full rate therefore
+needs::
 
-    MESH_CREDITS >= 2 * ceil((L + 7) / 2)
+    MESH_CREDITS >= L + 7
 
-The mesh stop's loop is L = 5, which gives 2 x 6 = 12, so ``MESH_CREDITS``
-is 12. The mesh stop's input buffer must hold that many flits. What you see
-at the pins with a longer loop is given in "Mynah-NTX interface", section
-"Credits".
+With L + 7 credits the pick L + 7 cycles after a pick finds the head's
+credit of that pick already back, and the tail's credit arrives in time for
+the pick after it, so an odd count serves. The mesh stop's loop is L = 5,
+which gives 12, so ``MESH_CREDITS`` is 12. The mesh stop's input buffer must
+hold that many flits. The bench run ``+test=credits`` measures one flit a
+cycle at L = 5 with 12 credits and at most 12 flits in every 13 cycles at
+L = 6. No run builds the block with another ``MESH_CREDITS``, so the rule is
+measured at L = 5 and at one loop beyond it, and the rest is the count
+above. What you see at the pins with a longer loop is given in "Mynah-NTX
+interface", section "Credits".
 
 Configuration
 -------------
@@ -396,7 +403,8 @@ Clocks, reset and test
 Clocks
 ~~~~~~
 
-``clk_core`` (909 ps) and ``clk_scan`` (10 ns, asynchronous, shift only) meet
+``clk_core`` (909 ps, 833 ps in the 1.2 GHz grade) and ``clk_scan`` (10 ns,
+asynchronous, shift only) meet
 in ``ntx_clock_mux``, which ``scan_mode`` selects. Its output is the root of
 the one clock tree. The mux and the reset synchronizer sit beside the clock
 and reset pins near the centre of the south edge, and the tree starts in the
@@ -808,6 +816,17 @@ are ample for a buffer and a few microns of wire, but none of the block's
 inner paths fits in them. Every input is therefore captured in a flip-flop at
 its pin and every output is driven from one.
 
+Rev A and rev B have one exception. Each core port's ``core_op``,
+``core_slot`` and ``core_word`` also reach the port's candidate register
+through the bank decode and two selects, so that a store that reaches an idle
+port is issued in the next cycle. Without it the store would wait a cycle in
+the input register, and the commit latency would be 9 cycles instead of 8.
+The path has the core port's 448 ps from pin to register. The decode and
+selects take about 190 ps of it, and the hold delay that the pins need at the
+fast corner sits on the same net and took about 200 ps more at SS in run
+b02, where this path was the worst at sign-off (+7.9 ps). The 1.2 GHz grade
+removes the exception (section "1.2 GHz grade").
+
 Path budgets
 ~~~~~~~~~~~~
 
@@ -961,6 +980,113 @@ standard cells, and those are placed, scan-stitched, given a clock tree,
 routed and repaired by rev A's scripts. Its abstract must match rev A's
 outline and pins exactly.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is rev B closed at 833 ps at the same slow corner (SS,
+0.63 V, 100 C), with the same uncertainty (27 ps setup, 8 ps hold), the
+same 5% derates and the same port budgets as shares of the period. Its
+function, ``ID``, registers, flits and CRC are rev B's, and so is its
+testbench, unchanged. Its floorplan stage starts from rev A's floorplan
+database, as rev B's does, so the outline, pins, macros, taps and power grid
+are rev A's, and the standard cells are placed anew. The grade's RTL is rev
+B's with the patches in ``eco/revb1200`` on top, its layout settings are in
+``flow/grade_1200.tcl``, and the constraints take its period from
+``CORE_PERIOD``. You build any target for it as ``make revb1200-TARGET``.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+A register-to-register path has::
+
+    (833 - 27 uncertainty - 33 setup - 15 clock OCV) / 1.05 = 722 ps
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Pin to register (inputs)
+     - Register to pin (outputs)
+   * - ``core_*``
+     - 333 ps
+     - 500 ps
+     - 405 ps
+     - 436 ps
+   * - ``mesh_*``
+     - 375 ps
+     - 458 ps
+     - 365 ps
+     - 396 ps
+   * - ``cfg_*``
+     - 417 ps
+     - 417 ps
+     - 325 ps
+     - 357 ps
+
+Setup margin
+~~~~~~~~~~~~
+
+Three timers read the same layout: the flow's own extraction, which the
+repairs and the ECO stage act on, sign-off's, and OpenROAD's on the hand-off
+SDC and parasitics, which is what chip integration will use. On rev B's
+layout (run b01) the flow read +3.1 ps at SS, sign-off +7.9 ps and the
+hand-off timer +3.2 ps, gaps of 4.8 and 4.7 ps. Rev A and rev B repaired
+setup to zero, so their margin was whatever the last repair left. The grade
+repairs setup to 10 ps, twice the larger gap, after the clock tree, on the
+global routes and in the ECO stage, and the ECO stage leaves a layout alone
+only with at least 10 ps of setup and 15 ps of hold.
+
+What 833 ps changes
+~~~~~~~~~~~~~~~~~~~
+
+Rev B's released layout timed at 833 ps (run g01) fails on 89 endpoints,
+worst -44.1 ps. Two of its classes of failing paths are set by the RTL and
+are changed in the grade.
+
+The CRC step computes, for each word count k from 1 to 4, the data part of
+the first k words of the flit (a fixed 32 x 64k matrix) and the start value
+shifted across k words (a fixed 32 x 32 matrix), and the word count selects
+their sum. Rev B ran the whole flit through one matrix and then took back
+the zero words. The grade's form needs no undo matrix, the count selects only
+32-bit results, and a result bit is 9 two-input XOR levels from the flit
+register instead of 13. It never reads the words at or beyond the count, so it no longer rests
+on their being zero. The grade's step is larger, about 12,100 two-input XORs
+before sharing (10,200 for the data and 1,900 for the start value) against
+rev B's 6,100, and the routed utilization is 0.6 points above rev B's (run
+g02). ``make formal`` proves it equal to rev B's step for
+every control setting by linearity, where the words at or beyond the count
+are zero.
+
+The core pins no longer reach the port's candidate register. The input
+register holds the decoded store (op, slot, word, bank and static error),
+and the candidate is the input register unless a FIFO entry waits
+(``queued_valid``), in which case it is the waiting copy in the candidate
+register. The input register's hold delay then stays on the pins' paths
+alone, instead of sitting on the issue and retry paths into the candidate
+register. A store at an idle port is still issued in the cycle after it
+arrives, so the latency stays 8 cycles. Each port gains five flip-flops.
+``make formal`` proves the grade's port equal to rev B's at every output in
+every cycle after a reset, by k-induction.
+
+The bank arbiter and the two configuration counters were synthesized for
+909 ps as ripple chains. Synthesis for 833 ps builds them faster, and no RTL
+change was needed. On the grade's layout the arbiter has 105 ps of slack at
+sign-off's extraction, the counters 103 ps, the CRC step 59 ps and the pins
+into the input register 60 ps (run g02).
+
+Size, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives 62,600 standard cells and 13,858 registers, against rev B's
+63,040 and 13,778. The routed block has 86,685 cells, 8.0% of them SLVT, and
+fills 46.2% of the core, inside rev B's 48% +- 3 (run g02). Dynamic power
+grows with the clock. Rev B read 0.90% of static drop on VDD at 1.1 GHz
+against the block's 1% share, and the faster clock alone would take that
+to 0.98%, so the drop was read on the first routed layout of the grade
+before its whole sign-off. It read 0.83% on VDD and 0.94% on VSS (run g02).
+
 Verification plan
 -----------------
 
@@ -1029,7 +1155,8 @@ included. Every run first checks the model's CRC function against the
 CRC-32C check value (the nine ASCII bytes "123456789" give 0xE3069283) and
 the interface's two examples, and rev B adds the run ``+test=crc``. On the
 rev A RTL every run of the rev B testbench fails on the first response's
-tail (a sideband of zero), which shows that the check can fail.
+tail (a sideband of zero), which shows that the check can fail. The 1.2 GHz
+grade runs the rev B testbench unchanged, at the grade's period.
 
 The other checks are these:
 
@@ -1123,25 +1250,27 @@ Sign-off
 --------
 
 The installed ``signoff`` command is the sign-off. Its configurations are
-``signoff/mynah_ntx.toml`` for rev A and ``signoff/mynah_ntx_revb.toml`` for
-rev B. Each includes the locked limits file of its own name, which holds the
-specification's limits and goals (rev B's with a cells ceiling for its own
-size). The rev B configuration adds a frozen table that holds its outline,
+``signoff/mynah_ntx.toml`` for rev A, ``signoff/mynah_ntx_revb.toml`` for
+rev B and ``signoff/mynah_ntx_revb_1200.toml`` for the 1.2 GHz grade. Each
+includes the locked limits file of its own name, which holds the
+specification's limits and goals (rev B's and the grade's with a cells
+ceiling for their own size, and the grade's with the 833 ps period). The rev
+B and grade configurations add a frozen table that holds their outline,
 ports, pin shapes and order, and the grid's wires on M8, M9 and the vias
-between M7 and M9, to rev A's final layout. What is not met yet is listed
-with its figure in ``signoff/pending``.
+between M7 and M9, to rev A's final layout. The grade's configuration gives
+its modes ``CORE_PERIOD`` = 833. What is not met yet is listed with its
+figure in ``signoff/pending``.
 
 CI runs ``signoff run signoff/mynah_ntx.toml --only
-lock,design,bench,coverage,mutants`` and ``signoff run
-signoff/mynah_ntx_revb.toml --only lock,design,bench``, the flow through
-placement of rev A with the floorplan check, the equivalence check of the
-placed netlist, the scan shift simulation and the Vt census of the placed
-design, ``signoff run --early`` on rev A's placed DEF and on rev B's
-synthesized netlist. ``make signoff``
-rebuilds both revisions from a clean checkout to GDS and runs the command
-and the project's own checks for each. The design is signed off when one
-such run gives ``SIGNOFF PASS`` for both revisions and the project's own
-checks pass.
+lock,design,bench,coverage,mutants``, and ``--only lock,design,bench`` on
+rev B's and the grade's configurations, the flow through placement of rev A
+with the floorplan check, the equivalence check of the placed netlist, the
+scan shift simulation and the Vt census of the placed design, and ``signoff
+run --early`` on rev A's placed DEF and on the synthesized netlists of rev B
+and the grade. ``make signoff`` rebuilds rev A, rev B and the grade from a
+clean checkout to GDS and runs the command and the project's own checks for
+each. A configuration is signed off when one such run gives ``SIGNOFF PASS``
+for it and the project's own checks pass.
 
 .. list-table:: Targets and where they are checked
    :header-rows: 1
@@ -1154,7 +1283,7 @@ checks pass.
      - no negative slack
      - sign-off timing
    * - Port budgets
-     - 364, 409, 455 ps
+     - 364, 409, 455 ps (grade 333, 375, 417 ps)
      - sign-off timing
    * - Cycles per message, sustained
      - at most 2.0
@@ -1168,18 +1297,20 @@ checks pass.
    * - Signal layers
      - M7 at most
      - sign-off routing
-   * - Rev B outline and pins equal to rev A
+   * - Outline and pins of rev B and the grade equal to rev A
      - exact
-     - sign-off frozen check of rev B
-   * - Rev B abstract and macro placement equal to rev A's
+     - sign-off frozen check of rev B and of the grade
+   * - Abstract and macro placement of rev B and the grade equal to rev A's
      - exact
-     - revision match script, in ``make views`` and rev B's sign-off
+     - revision match script, in ``make views`` and the sign-off of rev B
+       and of the grade
    * - SLVT share of placed cells
      - at most 28%
      - threshold voltage census script
    * - Utilization, aspect ratio, pin sides, macro orientation, keep-outs,
        chains, routing layers
-     - 44% (rev A), 48% (rev B), +- 3 points, 5:1, as in "Floorplan"
+     - 44% (rev A), 48% (rev B and the grade), +- 3 points, 5:1, as in
+       "Floorplan"
      - floorplan check script, in CI
    * - Scan chains shift
      - every chain
