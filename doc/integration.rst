@@ -10,7 +10,9 @@ south edge. It ships in two revisions with the same outline, pins, macro
 placement and power grid: rev A (run r06, signed off again as r07) and
 rev B, which adds a CRC-32C to every message (run b01). Release 1.0
 rebuilt and signed off both from a clean checkout (runs r08 and b02), with
-the same layouts and figures. This page lists
+the same layouts and figures. Rev B also comes in a 1.2 GHz grade (run
+g02) in the same outline, pins, macro placement and power grid, described
+at the end of this page. This page lists
 what the block needs from the chip around it and the views that you get.
 The behaviour at the pins is specified in "Mynah-NTX interface".
 
@@ -242,3 +244,57 @@ floorplan, pin connections and grid, and swap in rev B's netlist, Liberty,
 SPEF, SDCs and GDS. The standard cells are placed and routed again, so time
 and check the chip with rev B's views, and switch the mesh stop's CRC check
 on only with rev B.
+
+The 1.2 GHz grade
+-----------------
+
+The grade is rev B closed at 1.2 GHz (833 ps) at the same slow corner, with
+rev B's function, ``ID``, registers, flits and CRC, so the mesh stop checks
+its CRC as for rev B. Its outline, pins, macro placement and grid are rev
+A's, which sign-off's frozen check and the revision match check hold. What
+differs for you is the clock and what follows from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Rev B (b01)
+     - Grade (g02)
+   * - ``clk_core``
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - Port budgets outside the block (core, mesh, configuration)
+     - 364, 409, 455 ps
+     - 333, 375, 417 ps
+   * - Mean clock arrival at the registers, SS, TT, FF
+     - 336, 255, 210 ps
+     - 312, 233, 190 ps
+   * - Power on the sign-off workload
+     - 85.3 mW
+     - 91.0 mW
+   * - Static drop, VDD and VSS
+     - 0.90%, 0.67%
+     - 0.83%, 0.94%
+   * - Scan chains
+     - 16 of 861 flip-flops
+     - 16 of 866 flip-flops
+   * - Setup at SS, hold at FF (sign-off)
+     - +7.9 ps, +15.2 ps (b02)
+     - +47.2 ps, +12.1 ps
+
+The budgets are the same shares of the period (40%, 45% and 50%), so your
+neighbours' registers and wires must fit in less time. The grade's block
+drop reaches 0.94% of the supply on VSS, inside its 1% share, so your grid
+must still keep its own share to 2% at the grade's power. Full rate assumes
+the mesh stop's credit loop is still 5 cycles of the faster clock
+(``MESH_CREDITS`` must be at least L + 7, see "Mynah-NTX interface",
+section "Credits").
+
+``make views`` writes the grade's views into
+``build/revb1200/views/mynah_ntx/`` with the same files as rev B's, and
+checks its abstract and macros against rev A's. To use the grade in place of
+rev B, keep the chip's floorplan, pin connections and grid, swap in the
+grade's netlist, Liberty, SPEF, SDCs and GDS, and time the chip at 1.2 GHz
+with the grade's views.
+

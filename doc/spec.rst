@@ -1038,6 +1038,12 @@ repairs setup to 10 ps, twice the larger gap, after the clock tree, on the
 global routes and in the ECO stage, and the ECO stage leaves a layout alone
 only with at least 10 ps of setup and 15 ps of hold.
 
+On the grade's layout (run g02) the flow read +32.8 ps of setup at SS,
+sign-off +47.2 ps and the hand-off timer +34.4 ps. The repair after global
+routing had reached +15.5 ps, and the detailed routes added the rest. Hold
+at FF read +16.0 ps in the flow and +12.1 ps at sign-off, so the 15 ps hold
+margin kept 12 ps in hand.
+
 What 833 ps changes
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1189,7 +1195,11 @@ Surviving mutants
 Run r06's whole sign-off caught 26 of 30 mutants over all modules and 19 of
 20 in control logic, and a rerun of the mutant draw on the same RTL gave
 the same five survivors. Rev B's draw takes the same five, numbered 17, 19,
-27, 29 and 93 there because the CRC file joins the draw. Three of them are
+27, 29 and 93 there because the CRC file joins the draw, and the 1.2 GHz
+grade's draw takes the same five with the same numbers (run g02). The
+miters below compare rev A's port, which rev B keeps. The grade's port
+differs, and ``make formal`` proves it equal to rev B's at every output,
+but the mutant miters were not run on the grade's copy. Three of them are
 proved unobservable by the miters of ``make formal`` (``formal/``), which
 compare the unit with a copy that carries the mutant, under the stated rules
 of the interface. The other two rest on a reading of the RTL.

@@ -100,3 +100,73 @@ share (review row G1). The classes of run g01 at sign-off's SS extraction:
 
 The input register's hold delay is still on the pins' paths (181 ps at SS on
 ``core_word[28]``), but no other path shares it now.
+
+Whole sign-off
+--------------
+
+The whole sign-off ran on this layout with ``--record``, which wrote the
+grade's figures to ``runs/signoff.csv``::
+
+    signoff run signoff/mynah_ntx_revb_1200.toml --record
+    SIGNOFF PASS mynah_ntx_revb_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 63 minutes. The project's own checks passed: the scan shift through
+16 chains of 866 flip-flops (13,856), reset from X on the RTL, the
+synthesized and the final netlist, the Vt census (SLVT 8.0%), the targets
+table (8 rows: utilization 46.2%, port registers 7.7 ps from the mean clock
+arrival at SS, IR share 0.94%) and the revision match of the grade's views
+against rev A's (16 macros, 1,611 pins, 1,689 pin shapes equal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rev B (b02)
+     - Grade (g02)
+   * - Period
+     - 909 ps
+     - 833 ps
+   * - Setup at SS, func
+     - +7.9 ps
+     - +47.2 ps (flow +32.8 ps, hand-off timer +34.4 ps)
+   * - Hold at FF, func
+     - +15.2 ps
+     - +12.1 ps (flow +16.0 ps)
+   * - Standard cells, synthesis and final
+     - 63,040 and 84,387
+     - 62,600 and 86,685
+   * - Utilization, SLVT
+     - 45.6%, 4.3%
+     - 46.2%, 8.0%
+   * - Power on the workload
+     - 85.3 mW
+     - 91.0 mW
+   * - Static drop, VDD and VSS
+     - 0.90%, 0.67%
+     - 0.83%, 0.94%
+   * - Clock slew at TT, port skew
+     - 47.8 ps, 30.1 ps
+     - 46.1 ps, 24.7 ps
+   * - Mutants (all, control), coverage
+     - 26 of 30, 19 of 20, 100%
+     - 26 of 30, 19 of 20, 100%
+
+The worst setup path at sign-off is in the configuration unit
+(``configuration.beat_second`` to ``configuration.response_value[3]``), and
+the worst hold is a core pin into the input register at FF
+(``core_word[4]`` to ``cores[1].port.input_store[6]``). Sign-off's rtl
+check notes that 66 of 44,280 compare points, among them the CRC's partial
+register, rest on 20,000 random cycles instead of a full proof. The grade's
+CRC step is proved equal to rev B's by ``make formal`` instead.
+
+Rev A and rev B after the shared changes
+----------------------------------------
+
+The grade changed files that rev A and rev B also read: the constraints (a
+period from ``CORE_PERIOD``), the layout settings and stage scripts (a setup
+margin passed to the repairs only where a grade sets one) and the make
+include (the period and the grade's settings file in the digests). Their
+digests changed, so both were rebuilt from synthesis on the working build.
+Both final DEFs came out byte for byte release 1.0's: rev A MD5
+``3da796a665fbf55ec7a88cb7aa31effb`` (9 minutes from placement) and rev B
+``68af23649f428494fa3405ee7d74c5f1`` (11 minutes from synthesis).

@@ -200,9 +200,30 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 11,900
      - `release 1.0 <release_1_0.rst>`_
+   * - g01
+     - rev B's released layout timed at 833 ps, sign-off's slack check alone
+     - 84,387 final
+     - -44.1 (sign-off, func SS)
+     - -1,345
+     - +15.2 (sign-off, func FF)
+     - not run
+     - not run
+     - 11,900
+     - `g01: rev B's released layout at 833 ps <g01_revb_at_833.rst>`_
+   * - g02
+     - the 1.2 GHz grade, from rev A's floorplan database: whole sign-off with --record: SIGNOFF PASS, 29 checks, frozen included; own checks pass
+     - 62,600 synth, 80,041 after the tree, 86,685 final
+     - +47.2 (sign-off, func SS); -95.0 placed, -107.5 at global route
+     - 0
+     - +12.1 (sign-off, func FF)
+     - 0 after the tree
+     - 0 router, 0 deck
+     - 12,120
+     - `g02: the first layout of the 1.2 GHz grade <g02_grade_first_layout.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
 with, a set for each revision. It is written by ``signoff run CONFIG
 --record``: rev A's by run r06's whole sign-off (``make signoff
 SIGNOFF_FLAGS=--record``), rev B's by run b01's whole sign-off
-(``signoff run signoff/mynah_ntx_revb.toml --record``).
+(``signoff run signoff/mynah_ntx_revb.toml --record``), and the grade's by
+run g02's (``signoff run signoff/mynah_ntx_revb_1200.toml --record``).
