@@ -1087,9 +1087,7 @@ Floorplan and clock tree
 
 The grade keeps rev B's placement scripts and settings, with the setup
 margin as its only layout setting of its own. The first layout met the
-period with the port registers placed at their pins by the same scripts,
-and the CRC cells around the egress in the south band, so no floorplan
-change was tried. The clock tree is built as for rev B. At 833 ps its mean
+period with those scripts, so no floorplan change was tried. The clock tree is built as for rev B. At 833 ps its mean
 arrival at the registers is 312 ps at SS (37% of the period), the latest
 arrival 343 ps, the skew 46 ps, the port registers lie within 7.7 ps of the
 mean arrival and the slew at TT is 46 ps (run g02).
