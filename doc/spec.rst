@@ -1076,6 +1076,14 @@ arrives, so the latency stays 8 cycles. Each port gains five flip-flops.
 ``make formal`` proves the grade's port equal to rev B's at every output in
 every cycle after a reset, by k-induction.
 
+Neither patch keeps rev B's registers with the same next state in every
+state. The CRC's registers differ where a flit holds words beyond its count,
+which the gather never gives, and the port has five more registers and a
+candidate register that no longer copies the pins. The equivalence tool,
+which pairs registers, therefore does not compare the two RTLs, and the
+miters and the linearity check of ``make formal`` do instead. Sign-off's
+equivalence check proves the grade's netlists against the grade's RTL.
+
 The bank arbiter and the two configuration counters were synthesized for
 909 ps as ripple chains. Synthesis for 833 ps builds them faster, and no RTL
 change was needed. On the grade's layout the arbiter has 105 ps of slack at
