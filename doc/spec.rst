@@ -1079,10 +1079,13 @@ every cycle after a reset, by k-induction.
 Neither patch keeps rev B's registers with the same next state in every
 state. The CRC's registers differ where a flit holds words beyond its count,
 which the gather never gives, and the port has five more registers and a
-candidate register that no longer copies the pins. The equivalence tool,
-which pairs registers, therefore does not compare the two RTLs, and the
-miters and the linearity check of ``make formal`` do instead. Sign-off's
-equivalence check proves the grade's netlists against the grade's RTL.
+candidate register that no longer copies the pins. The equivalence tool, run on
+rev B's RTL against the grade's synthesized netlist, found no relation
+between 492 unpaired registers and ended inconclusive (exit 2) after three
+minutes, so the miters and the linearity check of ``make formal`` compare
+the two RTLs instead. The equivalence tool proves the grade's placed netlist
+equal to the grade's RTL (``make revb1200-eq``, 27 s), and sign-off's
+equivalence check proves its final netlist.
 
 The bank arbiter and the two configuration counters were synthesized for
 909 ps as ripple chains. Synthesis for 833 ps builds them faster, and no RTL

@@ -157,7 +157,9 @@ the worst hold is a core pin into the input register at FF
 (``core_word[4]`` to ``cores[1].port.input_store[6]``). Sign-off's rtl
 check notes that 66 of 44,280 compare points, among them the CRC's partial
 register, rest on 20,000 random cycles instead of a full proof. The grade's
-CRC step is proved equal to rev B's by ``make formal`` instead.
+CRC step is proved equal to rev B's by ``make formal`` instead, and the
+equivalence tool proved the grade's placed netlist, with its chains, equal
+to the grade's RTL (``make revb1200-eq``: EQUIVALENT, exit 0, 27 s).
 
 Rev A and rev B after the shared changes
 ----------------------------------------
