@@ -220,6 +220,36 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 12,120
      - `g02: the first layout of the 1.2 GHz grade <g02_grade_first_layout.rst>`_
+   * - r09
+     - release 1.1 from a clean checkout, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks pass
+     - 58,762 synth, 80,403 final
+     - +62.1 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,266
+     - `release 1.1 <release_1_1.rst>`_
+   * - b03
+     - release 1.1, same run: SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - 63,040 synth, 84,387 final
+     - +7.9 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,900
+     - `release 1.1 <release_1_1.rst>`_
+   * - g03
+     - release 1.1, same run: layout byte for byte g02's; the grade's sign-off had not ended when the record was written
+     - 62,600 synth, 86,685 final
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 12,120
+     - `release 1.1 <release_1_1.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
 with, a set for each revision. It is written by ``signoff run CONFIG
