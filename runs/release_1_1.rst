@@ -55,9 +55,23 @@ The grade (g03)
 ---------------
 
 The grade's sign-off started after rev B's, 2 hours 15 minutes into
-``make signoff``, and had not ended when this record was written, so the
-release run gives no verdict for the grade and ``make views`` was not
-reached. The grade's layout in the release build is byte for byte the
+``make signoff``, and had not ended when this record was written, about 40
+minutes later, so the release run gives no verdict for the grade and ``make
+views`` was not reached. By then 23 of its checks had passed and none had
+failed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 147 s
+    PASS  mutants      2 of 2 items passed, 514 s
+    PASS  equiv        6 of 6 items passed, 518 s
+    PASS  frozen       8 of 8 items passed, 833 s
+    PASS  lvs          7 of 7 items passed, 1105 s
+    PASS  slack        36 of 36 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 1587 s
+    PASS  ir           2 of 2 items passed, 2156 s
+
+The routing, exceptions, constrained, clocks, sdc, goals and record checks
+and the grade's own checks had not reported. The grade's layout in the release build is byte for byte the
 layout of run g02 (MD5 above), whose whole sign-off with the same
 configuration gave ``SIGNOFF PASS`` with every own check passing. What the
 release run adds for the grade, its verdict with the release bars and the
