@@ -1219,8 +1219,14 @@ the same five survivors. Rev B's draw takes the same five, numbered 17, 19,
 27, 29 and 93 there because the CRC file joins the draw, and the 1.2 GHz
 grade's draw takes the same five with the same numbers (run g02). The
 miters below compare rev A's port, which rev B keeps. The grade's port
-differs, and ``make formal`` proves it equal to rev B's at every output,
-but the mutant miters were not run on the grade's copy. Three of them are
+differs; ``make formal`` proves it equal to rev B's at every output and
+also runs the miters of mutants 17, 27, 29 and 93 on the grade's own port
+(runs ``grade_m17``, ``grade_m27``, ``grade_m29`` and ``grade_m93``, all
+proved, each beside a nearby change that fails). ``grade_m27`` closes with
+the credit rule, scan enable low and the power-up cycle not compared; the
+matching rev A mutant 26 below is still without a proof. Mutant 19 is in
+the slot tracker, which the grade does not change, and rests on mutant 18's
+argument below. On rev A, three of them are
 proved unobservable by the miters of ``make formal`` (``formal/``), which
 compare the unit with a copy that carries the mutant, under the stated rules
 of the interface. The other two rest on a reading of the RTL.

@@ -54,6 +54,37 @@ formal_expect_grade_port_stale_entry := control_equal
 
 FORMAL_GRADE_RUNS := grade_crc_any_words grade_port grade_port_stale_entry
 
+# The surviving mutants on the grade's port, with the miters of rev A's runs. The copies are taken from the
+# grade's patched source.
+formal_sby_grade_m17 := formal/port.sby
+formal_expect_grade_m17 := pass
+
+formal_sby_grade_m17_bit1 := formal/port.sby
+formal_expect_grade_m17_bit1 := control_equal
+
+formal_sby_grade_m29 := formal/port.sby
+formal_expect_grade_m29 := pass
+
+formal_sby_grade_m29_load := formal/port.sby
+formal_expect_grade_m29_load := control_equal
+
+formal_sby_grade_m93 := formal/port.sby
+formal_expect_grade_m93 := pass
+
+formal_mutant_grade_m93_short := grade_m93
+formal_sby_grade_m93_short := formal/port.sby
+formal_expect_grade_m93_short := control_equal
+
+formal_sby_grade_m27 := formal/port.sby
+formal_expect_grade_m27 := pass
+
+formal_mutant_grade_m27_any_store := grade_m27
+formal_sby_grade_m27_any_store := formal/port.sby
+formal_expect_grade_m27_any_store := control_equal
+
+FORMAL_GRADE_MUTANT_RUNS := grade_m17 grade_m17_bit1 grade_m29 grade_m29_load grade_m93 grade_m93_short grade_m27 \
+  grade_m27_any_store
+
 # The CRC step by linearity, in the simulator. The proof must end with no vector differing, and the run
 # with +any_words must report differences on crc_equal.
 formal_expect_grade_crc_linear := pass
@@ -63,13 +94,17 @@ formal_expect_grade_crc_linear_any_words := crc_equal
 
 FORMAL_LINEAR_RUNS := grade_crc_linear grade_crc_linear_any_words
 
-FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m18_any_store $(FORMAL_GRADE_RUNS) $(FORMAL_LINEAR_RUNS)
+FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m18_any_store $(FORMAL_GRADE_RUNS) \
+  $(FORMAL_GRADE_MUTANT_RUNS) $(FORMAL_LINEAR_RUNS)
 
 FORMAL_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby formal/port_miter.sv \
   formal/tracker.sby formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv
 
 FORMAL_GRADE_SOURCES := formal/core_rules.sv formal/formal.mk formal/grade.sby formal/grade_copies.py \
   formal/grade_crc_linear.sv formal/grade_crc_miter.sv formal/grade_port_miter.sv formal/mutate.py tools/sim.mk
+
+FORMAL_GRADE_MUTANT_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby \
+  formal/port_miter.sv
 
 # Run one check and hold its end to the expected one
 define formal_check
@@ -112,6 +147,17 @@ $(FORMAL_GRADE_RUNS:%=$(FORMAL_DIR)/%.ok): $(FORMAL_DIR)/%.ok: $(FORMAL_DIR)/gra
 	@rm -f $@
 	@$(PYTHON) formal/grade_copies.py $(formal_unit_$*) $(FORMAL_DIR)/copies/$(or $(formal_copies_$*),$*) \
 	  --revb $(REVB_SRC)/rtl --grade $(REVB1200_SRC)/rtl $(formal_change_$*) > $(FORMAL_DIR)/$*.copies.log
+	$(formal_check)
+	@touch $@
+
+$(FORMAL_DIR)/grade_mutant_sources.sha256: FORCE | revb1200-sources
+	$(call write_digest,$(FORMAL_GRADE_MUTANT_SOURCES) $(REVB1200_SRC)/rtl/ntx_port.sv,)
+
+$(FORMAL_GRADE_MUTANT_RUNS:%=$(FORMAL_DIR)/%.ok): $(FORMAL_DIR)/%.ok: $(FORMAL_DIR)/grade_mutant_sources.sha256 \
+  | revb1200-sources
+	@rm -f $@
+	@$(PYTHON) formal/mutate.py $(or $(formal_mutant_$*),$*) $(FORMAL_DIR)/copies/$(or $(formal_mutant_$*),$*) \
+	  --grade $(REVB1200_SRC)/rtl > $(FORMAL_DIR)/$*.mutate.log
 	$(formal_check)
 	@touch $@
 

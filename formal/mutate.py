@@ -39,6 +39,33 @@ MUTANTS = {
             "      present_valid <= request_load;"),
 }
 
+# The grade's mutants name a file of its patched RTL, which is given with --grade. They are the same
+# changes as rev A's, at the grade's line numbers.
+GRADE_MUTANTS = {
+    "grade_m17": ("ntx_port.sv", 367,
+                  "      credits_owed <= credits_owed - COUNT_WIDTH'(credit_now) + COUNT_WIDTH'(retire);",
+                  "      credits_owed <= {1'b0, credits_owed[1:0]} - COUNT_WIDTH'(credit_now)"
+                  " + COUNT_WIDTH'(retire);"),
+    "grade_m17_bit1": ("ntx_port.sv", 367,
+                       "      credits_owed <= credits_owed - COUNT_WIDTH'(credit_now) + COUNT_WIDTH'(retire);",
+                       "      credits_owed <= {credits_owed[2], 1'b0, credits_owed[0]} - COUNT_WIDTH'(credit_now)"
+                       " + COUNT_WIDTH'(retire);"),
+    # static error read as 0 by op_commit alone, which also reaches the error report through take_error
+    "grade_m27": ("ntx_port.sv", 185,
+                  "        issue_ready = 1'b1;",
+                  "        issue_ready = 1'b1;\n"
+                  "        op_commit = candidate_at_head && (candidate.op == OP_COMMIT);"),
+    "grade_m29": ("ntx_port.sv", 231,
+                  "    end",
+                  "    end else begin\n      present_bank[1] <= 1'b1;\n    end"),
+    "grade_m29_load": ("ntx_port.sv", 229,
+                       "      present_bank <= source_bank;",
+                       "      present_bank <= source_bank | 4'b0010;"),
+    "grade_m93": ("ntx_port.sv", 218,
+                  "      present_valid <= 1'b0;",
+                  "      present_valid <= request_load;"),
+}
+
 GATE = re.compile(
     r"ntx_clock_gate\s+\w+\s*\(\s*"
     r"\.clock\s*\(\s*clock\s*\)\s*,\s*"
@@ -77,20 +104,34 @@ def rename(text, module, suffix):
 
 def main():
     parser = argparse.ArgumentParser(description="write the reference and mutant copies of one unit")
-    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("mutant", choices=sorted(MUTANTS.keys() | GRADE_MUTANTS.keys()))
     parser.add_argument("out_dir", type=Path)
     parser.add_argument("--with", dest="others", action="append", default=[], metavar="FILE",
                         help="also write an unchanged copy of this RTL file, for a unit in the loop")
+    parser.add_argument("--grade", type=Path, metavar="DIR",
+                        help="the grade's patched RTL, for a mutant of the grade")
     args = parser.parse_args()
 
-    source, line_number, expected, replacement = MUTANTS[args.mutant]
-    module = Path(source).stem
-    lines = (ROOT / source).read_text().split("\n")
+    # find the source, in rtl/ or in the grade's patched RTL
+    if args.mutant in GRADE_MUTANTS:
+        if args.grade is None:
+            sys.exit(f"mutate: {args.mutant} is a mutant of the grade and needs --grade")
+        name, line_number, expected, replacement = GRADE_MUTANTS[args.mutant]
+        source = args.grade / name
+        shown = source
+    else:
+        if args.grade is not None:
+            sys.exit(f"mutate: {args.mutant} is a mutant of rtl/ and takes no --grade")
+        name, line_number, expected, replacement = MUTANTS[args.mutant]
+        source = ROOT / name
+        shown = name
+    module = source.stem
+    lines = source.read_text().split("\n")
 
     # check the line, then change it
     found = lines[line_number - 1]
     if found != expected:
-        sys.exit(f"mutate: {source}:{line_number} reads {found.strip()!r}, expected {expected.strip()!r}")
+        sys.exit(f"mutate: {shown}:{line_number} reads {found.strip()!r}, expected {expected.strip()!r}")
     reference = "\n".join(lines)
     lines[line_number - 1] = replacement
     mutant = "\n".join(lines)
@@ -109,7 +150,7 @@ def main():
         path = args.out_dir / f"{other_module}_reference.sv"
         path.write_text(rename(declock((ROOT / other).read_text()), other_module, "reference"))
         print(f"mutate: wrote {path}")
-    print(f"mutate: {args.mutant} at {source}:{line_number}")
+    print(f"mutate: {args.mutant} at {shown}:{line_number}")
 
 
 if __name__ == "__main__":
