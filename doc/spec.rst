@@ -1120,7 +1120,12 @@ Verification plan
 The self-checking testbench is written from "Mynah-NTX interface" alone,
 independently of the RTL, with a transaction-level reference model. Each run
 below is one entry of the bench, with a fixed seed, and prints its progress
-and ``BENCH PASS`` or ``BENCH FAIL``.
+and ``BENCH PASS`` or ``BENCH FAIL``. Note that the released bench ends
+with ``$finish`` after ``BENCH FAIL`` too, so the simulator's exit status
+is 0 on a failing run. Rev B's bench run on rev A's RTL with
+``+test=workload`` shows it: ``BENCH FAIL: 1 errors in test workload`` and
+exit status 0. Sign-off's bench check and the targets check read
+the ``BENCH`` line, and any script that runs the bench must do the same.
 
 .. list-table:: Testbench runs
    :header-rows: 1
