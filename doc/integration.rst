@@ -13,7 +13,8 @@ rebuilt and signed off both from a clean checkout (runs r08 and b02), with
 the same layouts and figures. Rev B also comes in a 1.2 GHz grade (run
 g02) in the same outline, pins, macro placement and power grid, described
 at the end of this page. Release 1.1 rebuilt all three byte for byte from a
-clean checkout and signed off rev A and rev B again (runs r09 and b03). This page lists
+clean checkout and signed off all three with the release bars (runs r10,
+b04 and g04). This page lists
 what the block needs from the chip around it and the views that you get.
 The behaviour at the pins is specified in "Mynah-NTX interface".
 

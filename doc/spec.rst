@@ -1383,7 +1383,6 @@ Revisions
      - Rev B's 1.2 GHz grade (833 ps), as patches of rev B's RTL in the same
        outline, pins, macro placement and power grid (layout of run g02,
        signed off by its whole sign-off), with its hand-off views. A clean
-       checkout of commit ``0396cd6`` rebuilt all three layouts byte for
-       byte and signed off rev A and rev B with the release bars (runs r09
-       and b03). The grade's sign-off in that run did not end in time, so
-       the release verdict of the grade is open.
+       checkout of commit ``12e2dde`` rebuilt all three layouts byte for
+       byte and signed off all three with the release bars (runs r10, b04
+       and g04).

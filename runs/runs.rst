@@ -221,7 +221,7 @@ macros. The records beside this table give the cause and the fix.
      - 12,120
      - `g02: the first layout of the 1.2 GHz grade <g02_grade_first_layout.rst>`_
    * - r09
-     - release 1.1 from a clean checkout, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks pass
+     - release 1.1, first attempt, from a clean checkout of ``0396cd6``, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks pass
      - 58,762 synth, 80,403 final
      - +62.1 (sign-off, func SS)
      - 0
@@ -231,7 +231,7 @@ macros. The records beside this table give the cause and the fix.
      - 11,266
      - `release 1.1 <release_1_1.rst>`_
    * - b03
-     - release 1.1, same run: SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - release 1.1, first attempt, same run: SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
      - 63,040 synth, 84,387 final
      - +7.9 (sign-off, func SS)
      - 0
@@ -241,13 +241,43 @@ macros. The records beside this table give the cause and the fix.
      - 11,900
      - `release 1.1 <release_1_1.rst>`_
    * - g03
-     - release 1.1, same run: layout byte for byte g02's; the grade's sign-off had not ended when the record was written
+     - release 1.1, first attempt, same run: layout byte for byte g02's; the run was cut during the grade's sign-off, 23 checks passed, none failed, no verdict
      - 62,600 synth, 86,685 final
      - not reached
      - not reached
      - not reached
      - 0
      - not reached
+     - 12,120
+     - `release 1.1 <release_1_1.rst>`_
+   * - r10
+     - release 1.1 from a clean checkout of ``12e2dde``, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks pass
+     - 58,762 synth, 80,403 final
+     - +62.1 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,266
+     - `release 1.1 <release_1_1.rst>`_
+   * - b04
+     - release 1.1, same run: SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - 63,040 synth, 84,387 final
+     - +7.9 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,900
+     - `release 1.1 <release_1_1.rst>`_
+   * - g04
+     - release 1.1, same run: layout byte for byte g02's; SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - 62,600 synth, 86,685 final
+     - +47.2 (sign-off, func SS)
+     - 0
+     - +12.1 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
      - 12,120
      - `release 1.1 <release_1_1.rst>`_
 
