@@ -1227,14 +1227,14 @@ miters below compare rev A's port, which rev B keeps. The grade's port
 differs; ``make formal`` proves it equal to rev B's at every output and
 also runs the miters of mutants 17, 27, 29 and 93 on the grade's own port
 (runs ``grade_m17``, ``grade_m27``, ``grade_m29`` and ``grade_m93``, all
-proved, each beside a nearby change that fails). ``grade_m27`` closes with
-the credit rule, scan enable low and the power-up cycle not compared; the
-matching rev A mutant 26 below is still without a proof. Mutant 19 is in
+proved, each beside a nearby change that fails). ``grade_m27`` and the
+matching rev A mutant 26 below close with the credit rule, scan enable low
+and the power-up cycle not compared. Mutant 19 is in
 the slot tracker, which the grade does not change, and rests on mutant 18's
-argument below. On rev A, three of them are
+argument below. On rev A, four of them are
 proved unobservable by the miters of ``make formal`` (``formal/``), which
 compare the unit with a copy that carries the mutant, under the stated rules
-of the interface. The other two rest on a reading of the RTL.
+of the interface. The fifth, mutant 18, rests on a reading of the RTL.
 
 .. list-table:: Survivors of the mutant draw
    :header-rows: 1
@@ -1261,12 +1261,14 @@ of the interface. The other two rest on a reading of the RTL.
    * - 26
      - ``cores[10].port``: the static error bit of the candidate read as 0
        in the logic of ``op_commit``
-     - By hand, not proved. A commit to slot 6 or 7 is dropped as an error
-       by the port, and the mutant would also hand it to the tracker when it
-       is the candidate at the head of the queue. A store with a static
-       error is issued in the first cycle it is the candidate, while an
-       earlier store of the port has not yet retired, so it is never at the
-       head then. A miter without further invariants did not close.
+     - Proved by k-induction with the credit rule, scan enable low and the
+       power-up cycle not compared (run ``m26``). A commit to slot 6 or 7 is
+       dropped as an error by the port, and the mutant would also hand it to
+       the tracker if it waited at the head of the queue. The proof shows
+       that no store with a static error waits there, from the order of the
+       queue, the core's credits and the requests in flight. Without the
+       credit rule the core overfills the queue and the mutant is seen
+       (``m26_any_store`` fails).
    * - 28
      - ``cores[6].port``: bit 1 of the presented bank stuck at 1 while the
        register holds

@@ -26,6 +26,13 @@ formal_mutant_m93_short := m93
 formal_sby_m93_short := formal/port.sby
 formal_expect_m93_short := control_equal
 
+formal_sby_m26 := formal/port.sby
+formal_expect_m26 := pass
+
+formal_mutant_m26_any_store := m26
+formal_sby_m26_any_store := formal/port.sby
+formal_expect_m26_any_store := control_equal
+
 formal_mutant_m18_any_store := m18
 formal_with_m18_any_store := --with rtl/ntx_port.sv
 formal_sby_m18_any_store := formal/tracker.sby
@@ -94,7 +101,7 @@ formal_expect_grade_crc_linear_any_words := crc_equal
 
 FORMAL_LINEAR_RUNS := grade_crc_linear grade_crc_linear_any_words
 
-FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m18_any_store $(FORMAL_GRADE_RUNS) \
+FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m26 m26_any_store m18_any_store $(FORMAL_GRADE_RUNS) \
   $(FORMAL_GRADE_MUTANT_RUNS) $(FORMAL_LINEAR_RUNS)
 
 FORMAL_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby formal/port_miter.sv \

@@ -25,6 +25,11 @@ MUTANTS = {
     "m18": ("rtl/ntx_slot_tracker.sv", 310,
             "      slot_ready[slot] = complete[slot] & ~squashed[slot];",
             "      slot_ready[slot] = complete[slot] & ~((slot == 2) ? 1'b0 : squashed[slot]);"),
+    # static error read as 0 by op_commit alone, which also reaches the error report through take_error
+    "m26": ("rtl/ntx_port.sv", 189,
+            "        issue_ready = 1'b1;",
+            "        issue_ready = 1'b1;\n"
+            "        op_commit = candidate_at_head && (candidate.op == OP_COMMIT);"),
     # present_bank[1] held as 1 when the register does not load
     "m28": ("rtl/ntx_port.sv", 235,
             "    end",

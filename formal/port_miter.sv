@@ -230,11 +230,10 @@ module port_miter #(
     end
   end
 
-`ifdef GRADE_PORT
   // No store with a static error waits at the FIFO head. This rests on the order of the FIFO, on the
   // core's credits and on the requests in flight, each of which belongs to a taken entry that is not
   // yet done.
-  if (INVARIANTS == 27) begin : order_invariants
+  if (INVARIANTS == 26) begin : order_invariants
     logic [2:0] occupied_count;
     logic [2:0] selected_count;
     logic [1:0] position [PORT_CREDITS];
@@ -267,7 +266,7 @@ module port_miter #(
         assert (reference.queued_valid
                 == (reference.occupied[reference.issue] && !reference.selected[reference.issue]));
         if (reference.queued_valid) begin
-          assert (reference.waiting_candidate == reference.entry_store[reference.issue]);
+          assert (`PORT_CANDIDATE(reference) == reference.entry_store[reference.issue]);
         end
         if (reference.present_valid) begin
           assert (reference.selected[reference.present_entry] && !reference.done[reference.present_entry]);
@@ -279,11 +278,10 @@ module port_miter #(
           assert (reference.present_entry != reference.await_entry);
         end
         if (reference.queued_valid && reference.issue == reference.head) begin
-          head_state: assert (!reference.waiting_candidate.static_error);
+          head_state: assert (!`PORT_CANDIDATE(reference).static_error);
         end
       end
     end
   end
-`endif
 
 endmodule
