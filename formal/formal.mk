@@ -104,14 +104,15 @@ FORMAL_LINEAR_RUNS := grade_crc_linear grade_crc_linear_any_words
 FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m26 m26_any_store m18_any_store $(FORMAL_GRADE_RUNS) \
   $(FORMAL_GRADE_MUTANT_RUNS) $(FORMAL_LINEAR_RUNS)
 
-FORMAL_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby formal/port_miter.sv \
-  formal/tracker.sby formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv
+FORMAL_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby formal/port_copy.svh \
+  formal/port_miter.sv formal/tracker.sby formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv
 
-FORMAL_GRADE_SOURCES := formal/core_rules.sv formal/formal.mk formal/grade.sby formal/grade_copies.py \
-  formal/grade_crc_linear.sv formal/grade_crc_miter.sv formal/grade_port_miter.sv formal/mutate.py tools/sim.mk
+FORMAL_GRADE_SOURCES := formal/core_rules.sv formal/crc_copies.svh formal/formal.mk formal/grade.sby \
+  formal/grade_copies.py formal/grade_crc_linear.sv formal/grade_crc_miter.sv formal/grade_port_miter.sv \
+  formal/mutate.py formal/port_copy.svh tools/sim.mk
 
 FORMAL_GRADE_MUTANT_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby \
-  formal/port_miter.sv
+  formal/port_copy.svh formal/port_miter.sv
 
 # Run one check and hold its end to the expected one
 define formal_check

@@ -1,5 +1,7 @@
 // CRC step linearity check, rev B against the grade
 
+`include "crc_copies.svh"
+
 module grade_crc_linear;
 
   logic         clock = 1'b0;
@@ -12,25 +14,7 @@ module grade_crc_linear;
   logic [31:0]  grade_crc;
 
   // Rev B and grade copies
-  ntx_crc_revb revb (
-    .clock   (clock),
-    .scan_en (scan_en),
-    .valid   (valid),
-    .head    (head),
-    .length  (length),
-    .flit    (flit),
-    .crc     (revb_crc)
-  );
-
-  ntx_crc_grade grade (
-    .clock   (clock),
-    .scan_en (scan_en),
-    .valid   (valid),
-    .head    (head),
-    .length  (length),
-    .flit    (flit),
-    .crc     (grade_crc)
-  );
+  `CRC_COPIES
 
   // Partial register of both copies, forced for each vector
   logic [31:0] start;

@@ -1,5 +1,7 @@
 // CRC step miter, rev B against the grade
 
+`include "crc_copies.svh"
+
 module grade_crc_miter #(
   parameter bit ZERO_WORDS = 1'b1
 ) (
@@ -15,25 +17,7 @@ module grade_crc_miter #(
   logic [31:0] grade_crc;
 
   // Rev B and grade copies
-  ntx_crc_revb revb (
-    .clock   (clock),
-    .scan_en (scan_en),
-    .valid   (valid),
-    .head    (head),
-    .length  (length),
-    .flit    (flit),
-    .crc     (revb_crc)
-  );
-
-  ntx_crc_grade grade (
-    .clock   (clock),
-    .scan_en (scan_en),
-    .valid   (valid),
-    .head    (head),
-    .length  (length),
-    .flit    (flit),
-    .crc     (grade_crc)
-  );
+  `CRC_COPIES
 
   // One free power-up state for both copies
   logic first_cycle = 1'b1;

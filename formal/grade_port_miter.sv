@@ -1,47 +1,21 @@
 // Store port miter, rev B against the grade
 
+`include "port_copy.svh"
+
 module grade_port_miter #(
   parameter int CORE = 0,
   parameter int SLOTS_PER_CORE = 6,
   parameter int RESET_CYCLES = 1,
   parameter bit INVARIANTS = 1'b0
 ) (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        scan_en,
-  input  logic        core_valid,
-  input  logic [1:0]  core_op,
-  input  logic [2:0]  core_slot,
-  input  logic [2:0]  core_word,
-  input  logic [63:0] core_data,
-  input  logic        write_allowed,
-  input  logic        op_error,
-  input  logic        return_valid,
-  input  logic [2:0]  return_slot,
+  `PORT_CORE_INPUTS,
+  `PORT_TRACKER_INPUTS,
   input  logic        granted
 );
 
   localparam int PORT_CREDITS = 4;
 
-  typedef struct packed {
-    logic        core_credit;
-    logic        core_free_valid;
-    logic [2:0]  core_free_slot;
-    logic [2:0]  op_slot;
-    logic [2:0]  op_word;
-    logic        op_commit;
-    logic        op_squash;
-    logic        mask_valid;
-    logic [2:0]  mask_slot;
-    logic [2:0]  mask_word;
-    logic [15:0] request_banks;
-    logic        error;
-  } control_t;
-
-  typedef struct packed {
-    logic [63:0] request_data;
-    logic [1:0]  request_row;
-  } data_t;
+  `PORT_OUTPUT_TYPES
 
   control_t revb_control;
   control_t grade_control;
@@ -49,73 +23,8 @@ module grade_port_miter #(
   data_t    grade_data;
 
   // Rev B and grade copies
-  ntx_port_revb #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE),
-    .PORT_CREDITS   (PORT_CREDITS)
-  ) revb (
-    .clock           (clock),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .core_valid      (core_valid),
-    .core_op         (core_op),
-    .core_slot       (core_slot),
-    .core_word       (core_word),
-    .core_data       (core_data),
-    .core_credit     (revb_control.core_credit),
-    .core_free_valid (revb_control.core_free_valid),
-    .core_free_slot  (revb_control.core_free_slot),
-    .op_slot         (revb_control.op_slot),
-    .op_word         (revb_control.op_word),
-    .op_commit       (revb_control.op_commit),
-    .op_squash       (revb_control.op_squash),
-    .write_allowed   (write_allowed),
-    .op_error        (op_error),
-    .mask_valid      (revb_control.mask_valid),
-    .mask_slot       (revb_control.mask_slot),
-    .mask_word       (revb_control.mask_word),
-    .return_valid    (return_valid),
-    .return_slot     (return_slot),
-    .request_banks   (revb_control.request_banks),
-    .request_data    (revb_data.request_data),
-    .request_row     (revb_data.request_row),
-    .granted         (granted),
-    .error           (revb_control.error)
-  );
-
-  ntx_port_grade #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE),
-    .PORT_CREDITS   (PORT_CREDITS)
-  ) grade (
-    .clock           (clock),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .core_valid      (core_valid),
-    .core_op         (core_op),
-    .core_slot       (core_slot),
-    .core_word       (core_word),
-    .core_data       (core_data),
-    .core_credit     (grade_control.core_credit),
-    .core_free_valid (grade_control.core_free_valid),
-    .core_free_slot  (grade_control.core_free_slot),
-    .op_slot         (grade_control.op_slot),
-    .op_word         (grade_control.op_word),
-    .op_commit       (grade_control.op_commit),
-    .op_squash       (grade_control.op_squash),
-    .write_allowed   (write_allowed),
-    .op_error        (op_error),
-    .mask_valid      (grade_control.mask_valid),
-    .mask_slot       (grade_control.mask_slot),
-    .mask_word       (grade_control.mask_word),
-    .return_valid    (return_valid),
-    .return_slot     (return_slot),
-    .request_banks   (grade_control.request_banks),
-    .request_data    (grade_data.request_data),
-    .request_row     (grade_data.request_row),
-    .granted         (granted),
-    .error           (grade_control.error)
-  );
+  `PORT_COPY(ntx_port_revb, revb, revb_control, revb_data)
+  `PORT_COPY(ntx_port_grade, grade, grade_control, grade_data)
 
   // Registers that both copies keep
   `define GRADE_PORT_COMMON(copy) { \

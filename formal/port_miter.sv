@@ -1,5 +1,7 @@
 // Store port miter
 
+`include "port_copy.svh"
+
 module port_miter #(
   parameter int CORE = 0,
   parameter int SLOTS_PER_CORE = 6,
@@ -10,42 +12,14 @@ module port_miter #(
   parameter bit COMPARE_POWER_UP = 1'b1,
   parameter int INVARIANTS = 0
 ) (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        scan_en,
-  input  logic        core_valid,
-  input  logic [1:0]  core_op,
-  input  logic [2:0]  core_slot,
-  input  logic [2:0]  core_word,
-  input  logic [63:0] core_data,
-  input  logic        write_allowed,
-  input  logic        op_error,
-  input  logic        return_valid,
-  input  logic [2:0]  return_slot,
+  `PORT_CORE_INPUTS,
+  `PORT_TRACKER_INPUTS,
   input  logic        granted
 );
 
   localparam int PORT_CREDITS = 4;
 
-  typedef struct packed {
-    logic        core_credit;
-    logic        core_free_valid;
-    logic [2:0]  core_free_slot;
-    logic [2:0]  op_slot;
-    logic [2:0]  op_word;
-    logic        op_commit;
-    logic        op_squash;
-    logic        mask_valid;
-    logic [2:0]  mask_slot;
-    logic [2:0]  mask_word;
-    logic [15:0] request_banks;
-    logic        error;
-  } control_t;
-
-  typedef struct packed {
-    logic [63:0] request_data;
-    logic [1:0]  request_row;
-  } data_t;
+  `PORT_OUTPUT_TYPES
 
   control_t reference_control;
   control_t mutant_control;
@@ -53,73 +27,8 @@ module port_miter #(
   data_t    mutant_data;
 
   // Reference and mutant copies
-  ntx_port_reference #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE),
-    .PORT_CREDITS   (PORT_CREDITS)
-  ) reference (
-    .clock           (clock),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .core_valid      (core_valid),
-    .core_op         (core_op),
-    .core_slot       (core_slot),
-    .core_word       (core_word),
-    .core_data       (core_data),
-    .core_credit     (reference_control.core_credit),
-    .core_free_valid (reference_control.core_free_valid),
-    .core_free_slot  (reference_control.core_free_slot),
-    .op_slot         (reference_control.op_slot),
-    .op_word         (reference_control.op_word),
-    .op_commit       (reference_control.op_commit),
-    .op_squash       (reference_control.op_squash),
-    .write_allowed   (write_allowed),
-    .op_error        (op_error),
-    .mask_valid      (reference_control.mask_valid),
-    .mask_slot       (reference_control.mask_slot),
-    .mask_word       (reference_control.mask_word),
-    .return_valid    (return_valid),
-    .return_slot     (return_slot),
-    .request_banks   (reference_control.request_banks),
-    .request_data    (reference_data.request_data),
-    .request_row     (reference_data.request_row),
-    .granted         (granted),
-    .error           (reference_control.error)
-  );
-
-  ntx_port_mutant #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE),
-    .PORT_CREDITS   (PORT_CREDITS)
-  ) mutant (
-    .clock           (clock),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .core_valid      (core_valid),
-    .core_op         (core_op),
-    .core_slot       (core_slot),
-    .core_word       (core_word),
-    .core_data       (core_data),
-    .core_credit     (mutant_control.core_credit),
-    .core_free_valid (mutant_control.core_free_valid),
-    .core_free_slot  (mutant_control.core_free_slot),
-    .op_slot         (mutant_control.op_slot),
-    .op_word         (mutant_control.op_word),
-    .op_commit       (mutant_control.op_commit),
-    .op_squash       (mutant_control.op_squash),
-    .write_allowed   (write_allowed),
-    .op_error        (op_error),
-    .mask_valid      (mutant_control.mask_valid),
-    .mask_slot       (mutant_control.mask_slot),
-    .mask_word       (mutant_control.mask_word),
-    .return_valid    (return_valid),
-    .return_slot     (return_slot),
-    .request_banks   (mutant_control.request_banks),
-    .request_data    (mutant_data.request_data),
-    .request_row     (mutant_data.request_row),
-    .granted         (granted),
-    .error           (mutant_control.error)
-  );
+  `PORT_COPY(ntx_port_reference, reference, reference_control, reference_data)
+  `PORT_COPY(ntx_port_mutant, mutant, mutant_control, mutant_data)
 
   // Input and candidate registers. The grade's input register holds the decoded store, and its
   // candidate register holds only the waiting entry.

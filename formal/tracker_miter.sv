@@ -1,5 +1,7 @@
 // Slot tracker miter
 
+`include "port_copy.svh"
+
 module tracker_miter #(
   parameter int CORE = 9,
   parameter int SLOTS_PER_CORE = 6,
@@ -7,14 +9,7 @@ module tracker_miter #(
   parameter int RESET_CYCLES = 4,
   parameter bit SQUASH_RULE = 1'b1
 ) (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        scan_en,
-  input  logic        core_valid,
-  input  logic [1:0]  core_op,
-  input  logic [2:0]  core_slot,
-  input  logic [2:0]  core_word,
-  input  logic [63:0] core_data,
+  `PORT_CORE_INPUTS,
   input  logic        granted,
   input  logic        pick,
   input  logic        tail
@@ -36,112 +31,57 @@ module tracker_miter #(
     logic       drop;
   } tracker_out_t;
 
+  `PORT_OUTPUT_TYPES
+
   tracker_out_t reference_out;
   tracker_out_t mutant_out;
+  control_t     port_control;
+  data_t        port_data;
 
-  logic       core_credit;
-  logic       core_free_valid;
-  logic [2:0] core_free_slot;
-  logic [2:0] op_slot;
-  logic [2:0] op_word;
-  logic       op_commit;
-  logic       op_squash;
-  logic       mask_valid;
-  logic [2:0] mask_slot;
-  logic [2:0] mask_word;
-  logic       error;
-
-  logic [15:0] request_banks;
-  logic [63:0] request_data;
-  logic [1:0]  request_row;
+  logic       write_allowed;
+  logic       op_error;
+  logic       return_valid;
+  logic [2:0] return_slot;
 
   // One port in the loop, answered by the reference tracker. The mutant's answers are asserted equal,
   // so the port sees the same answers from both up to the first difference.
-  ntx_port_reference #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE),
-    .PORT_CREDITS   (PORT_CREDITS)
-  ) port (
-    .clock           (clock),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .core_valid      (core_valid),
-    .core_op         (core_op),
-    .core_slot       (core_slot),
-    .core_word       (core_word),
-    .core_data       (core_data),
-    .core_credit     (core_credit),
-    .core_free_valid (core_free_valid),
-    .core_free_slot  (core_free_slot),
-    .op_slot         (op_slot),
-    .op_word         (op_word),
-    .op_commit       (op_commit),
-    .op_squash       (op_squash),
-    .write_allowed   (reference_out.write_allowed),
-    .op_error        (reference_out.op_error),
-    .mask_valid      (mask_valid),
-    .mask_slot       (mask_slot),
-    .mask_word       (mask_word),
-    .return_valid    (reference_out.return_valid),
-    .return_slot     (reference_out.return_slot),
-    .request_banks   (request_banks),
-    .request_data    (request_data),
-    .request_row     (request_row),
-    .granted         (granted),
-    .error           (error)
-  );
+  assign write_allowed = reference_out.write_allowed;
+  assign op_error = reference_out.op_error;
+  assign return_valid = reference_out.return_valid;
+  assign return_slot = reference_out.return_slot;
 
-  ntx_slot_tracker_reference #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE)
-  ) reference (
-    .clock         (clock),
-    .reset         (reset),
-    .op_slot       (op_slot),
-    .op_word       (op_word),
-    .op_commit     (op_commit),
-    .op_squash     (op_squash),
-    .write_allowed (reference_out.write_allowed),
-    .op_error      (reference_out.op_error),
-    .mask_valid    (mask_valid),
-    .mask_slot     (mask_slot),
-    .mask_word     (mask_word),
-    .return_valid  (reference_out.return_valid),
-    .return_slot   (reference_out.return_slot),
-    .head_ready    (reference_out.head_ready),
-    .head_slot     (reference_out.head_slot),
-    .head_last     (reference_out.head_last),
-    .head_skew     (reference_out.head_skew),
-    .pick          (pick),
-    .tail          (tail),
-    .drop          (reference_out.drop)
-  );
+  `PORT_COPY(ntx_port_reference, port, port_control, port_data)
 
-  ntx_slot_tracker_mutant #(
-    .CORE           (CORE),
-    .SLOTS_PER_CORE (SLOTS_PER_CORE)
-  ) mutant (
-    .clock         (clock),
-    .reset         (reset),
-    .op_slot       (op_slot),
-    .op_word       (op_word),
-    .op_commit     (op_commit),
-    .op_squash     (op_squash),
-    .write_allowed (mutant_out.write_allowed),
-    .op_error      (mutant_out.op_error),
-    .mask_valid    (mask_valid),
-    .mask_slot     (mask_slot),
-    .mask_word     (mask_word),
-    .return_valid  (mutant_out.return_valid),
-    .return_slot   (mutant_out.return_slot),
-    .head_ready    (mutant_out.head_ready),
-    .head_slot     (mutant_out.head_slot),
-    .head_last     (mutant_out.head_last),
-    .head_skew     (mutant_out.head_skew),
-    .pick          (pick),
-    .tail          (tail),
-    .drop          (mutant_out.drop)
-  );
+  // Reference and mutant trackers on the port's operations
+  `define TRACKER_COPY(unit, copy, out) \
+    unit #( \
+      .CORE           (CORE), \
+      .SLOTS_PER_CORE (SLOTS_PER_CORE) \
+    ) copy ( \
+      .clock         (clock), \
+      .reset         (reset), \
+      .op_slot       (port_control.op_slot), \
+      .op_word       (port_control.op_word), \
+      .op_commit     (port_control.op_commit), \
+      .op_squash     (port_control.op_squash), \
+      .write_allowed (out.write_allowed), \
+      .op_error      (out.op_error), \
+      .mask_valid    (port_control.mask_valid), \
+      .mask_slot     (port_control.mask_slot), \
+      .mask_word     (port_control.mask_word), \
+      .return_valid  (out.return_valid), \
+      .return_slot   (out.return_slot), \
+      .head_ready    (out.head_ready), \
+      .head_slot     (out.head_slot), \
+      .head_last     (out.head_last), \
+      .head_skew     (out.head_skew), \
+      .pick          (pick), \
+      .tail          (tail), \
+      .drop          (out.drop) \
+    );
+
+  `TRACKER_COPY(ntx_slot_tracker_reference, reference, reference_out)
+  `TRACKER_COPY(ntx_slot_tracker_mutant, mutant, mutant_out)
 
   `define TRACKER_STATE(copy) { \
     copy.committed, copy.leaving, copy.squashed, copy.mask, copy.last, copy.commit_owed, copy.squash_owed, \
@@ -156,6 +96,7 @@ module tracker_miter #(
     .SCAN_OFF     (1'b1)
   ) rules (
     .*,
+    .core_credit  (port_control.core_credit),
     .start_equal  (`TRACKER_STATE(reference) == `TRACKER_STATE(mutant)),
     .first_cycle  (),
     .reset_length ()
@@ -172,7 +113,7 @@ module tracker_miter #(
 
   assign slot_store = core_valid && core_slot == SLOT;
   assign slot_given_up = slot_store && (core_op == OP_COMMIT || core_op == OP_SQUASH);
-  assign slot_returned = core_free_valid && core_free_slot == SLOT;
+  assign slot_returned = port_control.core_free_valid && port_control.core_free_slot == SLOT;
   assign returns_owed_next = returns_owed + 4'(slot_given_up) - 4'(slot_returned);
 
   always_ff @(posedge clock) begin
