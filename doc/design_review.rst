@@ -4,8 +4,8 @@ Design review
 Each row is a fault that a review showed with a concrete failing case (R1 to
 R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 to C8
 from the protocol models and the design's own runs, B1 to B5 in the rev B
-change, G1 and G2 in the 1.2 GHz grade), with its fix and the run that
-covers it.
+change, G1 and G2 in the 1.2 GHz grade, S1 to S6 in rev B's spare cells
+and rev B1's metal change), with its fix and the run that covers it.
 
 The rev B change had its own review of the specification and the interface
 alone. It worked the CRC through bit and byte order, the initial and final
@@ -22,6 +22,16 @@ and resets in mid-traffic with no difference at the outputs, and checked the
 grade's CRC step against a bitwise CRC-32C model on 400 messages of every
 length, 200 of them with words beyond the length that are not zero. Those
 cases held. The faults it showed are rows G1 and G2.
+
+Rev B's spare cells and the metal-only procedure had their own review of the
+requirements and the specification's first spare plan, before the layout
+work. It enumerated both gate-level changes of rev B1 against the RTL over
+every opcode and address and every counter state, timed the two changed
+registers on rev B's 1.0 layout at SS (+136.7 and +141.9 ps before the
+change), placed the units' registers from that layout's DEF, and recomputed
+the group's size, the area and the largest distance. Those cases held. The
+faults it showed are rows S1 to S6, and the plan in the specification is the
+one after them.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +292,57 @@ cases held. The faults it showed are rows G1 and G2.
        review proposed, which turns the flit by 4 - k words so that one tree
        serves every count, was not tried.
      - run g02, the targets check of utilization and the Vt census
+   * - S1
+     - The denser groups of the first plan stood in a row at the south edge,
+       but the scheduler and credit counter lie in a channel of the macro
+       band and the trackers far from their cores' columns, so
+       ``egress.credits[1]`` was 27.7 um from a group, no nearer than the
+       worst site of a channel, and the check bounded only the worst site.
+     - serious
+     - One group beside each unit (configuration, scheduler and credits,
+       each tracker) at the centre of its registers after global placement,
+       moved to the macro band's nearer edge, and the floorplan check holds
+       every unit within 16 um of a group.
+     - floorplan check item "every unit within 16 um of a group" (13.0 um
+       on rev B's placement)
+   * - S2
+     - The first group had no hold cell, and three buffers give about 50 ps
+       at FF against the 60 ps that a port input needed, so a change on a
+       pin path could not be mended for hold in metal. The plan also said
+       that a spare flip-flop costs nothing in skew, which is wrong beside a
+       gated register.
+     - serious
+     - Two ``HB4xp67`` in each group. The specification states the skew
+       against gated registers (about 45 ps in the configuration) and the
+       AO22 hold mux.
+     - spare plan in the specification; floorplan check counts each kind
+   * - S3
+     - A change to a per-slot rule in every tracker needs 96 gates of one
+       kind (6 slots in 16 trackers), more than the block holds.
+     - minor
+     - Stated in the specification as a change that needs a new base; the
+       groups are sized for changes of up to six gates once per core.
+     - none (a sizing limit, stated)
+   * - S4
+     - The first plan counted 20 cells in a group and 1,120 in all, where
+       its table held 19 and 1,064.
+     - minor
+     - Corrected with the hold cells: 21 in a group, 1,386 in 66 groups.
+     - floorplan check item "66 groups of 21 cells"
+   * - S5
+     - The procedure allowed any don't-care that the RTL gives, but the
+       equivalence checks compare each register's next state, so a change
+       that rests on an unreachable state fails them.
+     - minor
+     - The procedure allows only identities that hold for every value of the
+       nets read. Rev B1's change uses one (status DONE implies a known
+       address), which the review enumerated.
+     - sign-off equivalence and rtl checks of rev B1
+   * - S6
+     - The groups were left movable, so later legalization could split a
+       group across rows, and the distance bound had 0.3 um to spare.
+     - minor
+     - Each group is placed in one row on free sites between the taps and
+       fixed there before legalization.
+     - floorplan check of every group's cells and distances on the final
+       layout

@@ -395,7 +395,7 @@ keeps ``cfg_ready`` low from the last beat of a packet until that response
 has left. The packet format, the response and the register map are given in
 "Mynah-NTX interface", sections "Configuration port" and "Registers". With
 ``SLOTS_PER_CORE`` = 6, ``MESH_CREDITS`` = 12 and ``PORT_CREDITS`` = 4,
-``PARAMS`` reads 0x40C6.
+``PARAMS`` reads 0x40C6 (0x40E6 in rev B1, see "Rev B1").
 
 Clocks, reset and test
 ----------------------
@@ -979,6 +979,173 @@ as they are, not generated again. The rev B netlist then replaces rev A's
 standard cells, and those are placed, scan-stitched, given a clock tree,
 routed and repaired by rev A's scripts. Its abstract must match rev A's
 outline and pins exactly.
+
+Spare cells
+~~~~~~~~~~~
+
+Rev B's base layers (every cell and its place, fill included) are released
+ahead of its metal, so a change after that must be made in the metal alone.
+Rev B therefore carries groups of spare cells, placed with the logic and
+wired to nothing but their own tie cells. Rev A and the grade have none.
+
+A late change in this block is a few gates: a reset value, a register read
+value, a decode term or a condition in the scheduler, the credit counter or
+a slot tracker. A fix in the port or the tracker is needed sixteen times,
+once beside each core's logic. Each group is therefore sized for a change of
+up to six gates and one register, with buffers and hold cells to mend the
+changed path's timing.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell (LVT)
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, the select of a mux
+   * - ``BUFx2``, ``BUFx4f``
+     - 2, 1
+     - repeaters on a changed path
+   * - ``HB4xp67``
+     - 2
+     - hold delay, about 40 ps each at FF
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - gates, and AND and OR with an inverter
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - AND-OR terms, a reset or enable on a data bit
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compares and counter bits
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with an inverter on the select (the kit has no mux cell)
+   * - ``SDFHx1``
+     - 1
+     - a register, the same cell as the block's own
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's ties, and a constant for a change
+
+A group has 21 cells in one row 8.856 um long (2.39 um2). The logic gates
+take the smallest drive that the flow's repairs use. The hold cells are the
+ones that hold repair uses, since a metal change on a path from the pins may
+need as much hold delay as the repair gave its neighbours. Every input of
+the group's cells, the flip-flop's D, SI and SE included, is tied to the
+group's ``TIELOx1``, and every output is left open. The ``TIEHIx1`` output
+is open too, for a change that needs a constant one.
+
+The spare flip-flop's clock pin is on the ungated functional clock tree, as
+a leaf like any register, and the flip-flops stay outside the scan chains,
+so a register added in metal is not scanned. In place of an ungated
+register it costs nothing in skew, and its hold is that of its neighbours.
+In place of a register behind a clock gate it is clocked from the ungated
+tree, which reached rev B's 1.0 layout up to about 45 ps away from the
+gated registers of the configuration, so such a use needs its own timing
+check and an AO22 as a hold mux to stand for the gate.
+
+Groups stand in three rows on a pitch of 26 um, one core's width, along the
+whole strip, and one more beside each unit where a change is most likely:
+
+* 16 in the south band, 4.5 um above the core's lower edge, and 32 in the
+  north band, 50 and 72 um above it, at 13 + 26k um (k = 0 to 15);
+* one beside the configuration, one beside the scheduler and credit
+  counter, and one beside each core's slot tracker, 18 in all, each at the
+  centre of the unit's registers after global placement. Where that centre
+  lies in the macro band, the group moves to the band's nearer edge.
+
+None stands in the macro band, whose channels carry the crossbars' wires to
+the SRAM pins. The 66 groups hold 1,386 cells and 157.8 um2, 0.46% of the
+core. On rev B's placement with spares the farthest standard-cell site lies
+35.5 um (Manhattan) from a group's centre, in a channel, and the farthest
+unit centre 13.0 um.
+
+The groups are placed after global placement and scan stitching, before the
+first repair, in the nearest row where the whole group fits between the
+taps, and fixed there. The gates and tie cells are kept from repair,
+resizing and removal. The flip-flops are left free for the tree builder,
+which refuses a kept flip-flop, and no repair touches them, because they
+lie on no timed path. The filler goes in after them. The floorplan check
+holds the spares to this plan: the count of each kind, every input on its
+group's tie and every flip-flop clocked, no spare output on a net but those
+that a metal change lists, every site within 36 um and every unit within
+16 um of a group.
+
+What the spares can't take is a change to a per-slot rule in every tracker:
+a one-gate fix to a slot's next state is 96 gates (6 slots in each of 16
+trackers), against 66 of each gate kind on the block. Such a change needs a
+new base.
+
+Setup and hold margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Rev B's layout with spares (release 1.2) is closed with the margins that
+"Setup margin" derives for the grade: its repairs aim at 10 ps of setup and
+15 ps of hold. Rev B's 1.0 layout repaired setup to zero and closed at
++7.9 ps.
+
+Rev B1
+------
+
+Rev B1 is rev B for a mesh stop that checks the tail's CRC before it
+returns the credit. Its credit loop is L = 7, so full rate needs L + 7 = 14
+credits ("Mesh credits"), and its input buffer holds 14 flits.
+``MESH_CREDITS`` is 14: the credit counter holds 14 after reset and
+``PARAMS`` reads 0x40E6. The counter stays 4 bits wide. Everything else is
+rev B's, ``ID`` included. With a loop of 8 the 14 credits give at most 14
+flits in every 15 cycles, 2.14 cycles a message.
+
+The RTL and testbench changes are patches in ``eco/revb1`` on top of rev B's.
+Rev B1 is made from rev B's final layout in the metal alone, and you build
+any target for it as ``make revb1-TARGET``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on rev B's base goes in four steps.
+
+1. Derive. Synthesize the new RTL and read the fan-in cones of the
+   registers whose next state changes. Write the change as a function of
+   nets that the base already has, so that it needs as few gates as
+   possible. A simplification may use only identities that hold for every
+   value of those nets, never an unreachable state, because the equivalence
+   checks compare each register's next state.
+2. Map. Write the change as a Tcl script for the router's database, which
+   finds the changed registers, their data nets and the nets that it reads
+   by query, and takes the cells from the nearest group that has them. It
+   adds, removes, moves and resizes no cell.
+3. Route. Route the changed nets incrementally, with the filler in place, in
+   a stage of its own on rev B's final database. Mend any timing that the
+   change breaks with spare buffers and wiring only.
+4. Check. Sign off the result whole, with its frozen table holding the base
+   layers, the outline, the pins and the grid above M7 to rev B's, prove the
+   netlist equal to the new RTL's, and compare the GDS with rev B's layer by
+   layer to count the masks that change.
+
+If the nearby groups lack a function that a change needs, the spare plan is
+wrong, and the fix is a new base, so a new layout of rev B.
+
+Rev B1's change
+~~~~~~~~~~~~~~~
+
+Two registers change their next state:
+
+* Credit counter bit 1. Its reset value goes from 0 (12 = 1100) to 1
+  (14 = 1110). Its data is ``!reset & next`` in rev B, so ``data | reset``
+  gives ``reset ? 1 : next``. The active-high reset is the data net of
+  ``egress.pin_reset``, which registers it. The change is one NOR2 and one
+  inverter.
+* Response value bit 5, which a read or write of ``PARAMS`` now sets. Its
+  data becomes ``data | (done & hit_params)``. A response with status DONE
+  has a known address (0x0, 0x4, 0x8, 0xC or 0x40 + 4c), and among those
+  only 0x4 has bit 2 set and bits 3 and 6 clear, so ``done & hit_params``
+  is ``!status[1] & !status[0] & !address[6] & !address[3] & address[2]``.
+  The response header register captures status and address in the same
+  cycle, so its data nets carry them. The change is two NOR2, one NAND2, two
+  inverters and one AOI21.
 
 1.2 GHz grade
 -------------
