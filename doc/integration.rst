@@ -300,3 +300,48 @@ rev B, keep the chip's floorplan, pin connections and grid, swap in the
 grade's netlist, Liberty, SPEF, SDCs and GDS, and time the chip at 1.2 GHz
 with the grade's views.
 
+
+Rev B1
+------
+
+Rev B1 is rev B for a mesh stop that checks the tail's CRC before it returns
+the credit. Its loop is then L = 7 cycles, and it needs an input buffer of
+14 flits. Rev B1 has ``MESH_CREDITS`` = 14, so its credit counter holds 14
+after reset and ``PARAMS`` reads 0x40E6. Its function, ``ID``, registers,
+flits, CRC, latency and throughput are otherwise rev B's.
+
+.. list-table:: Mesh rate at a loop of 7 and 8 cycles
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Build
+     - Credits
+     - Loop
+     - Flits, cycles a message
+   * - Rev B1
+     - 14
+     - 7
+     - one a cycle, 2.00
+   * - Rev B1
+     - 14
+     - 8
+     - at most 14 in 15, 2.14
+   * - Rev B and the grade
+     - 12
+     - 7
+     - at most 12 in 14, 2.33
+
+The rev B1 rows are the bench run ``+test=credits`` with rev B1's testbench
+(392 flits in 420 cycles at a loop of 8). The rev B row was measured once,
+by the same test in a copy of that testbench set to 12 credits and a loop of
+7, on rev B's RTL: 336 flits in 392 cycles, at most 12 in any 14. The grade
+has rev B's 12 credits and the same pick, so it gives the same 2.33 cycles a
+message at that loop, but that was not run. Keep a mesh stop with a loop of
+7 on rev B1.
+
+Rev B1 is rev B's layout with a change in the metal alone: every cell and
+its place, fill included, are rev B's, and two of rev B's spare groups carry
+the change. Its outline, pins, macro placement and grid are rev A's, as for
+rev B. To replace rev B with rev B1, keep everything and swap in rev B1's
+netlist, Liberty, SPEF, SDCs and GDS. ``make views`` writes them into
+``build/revb1/views/mynah_ntx/``.

@@ -24,7 +24,7 @@ Parameter                 Value    Meaning
 ========================  =======  =============================================
 ``SLOTS_PER_CORE``        6        message slots per core (6 to 8 allowed)
 ``PORT_CREDITS``          4        store credits per core port (store FIFO depth)
-``MESH_CREDITS``          12       flit credits held after reset
+``MESH_CREDITS``          12       flit credits held after reset (14 in rev B1)
 ========================  =======  =============================================
 
 Ports
@@ -269,7 +269,10 @@ needs ``MESH_CREDITS`` of at least L + 7, and that many are enough. With
 mesh stop's loop. With L = 6 a pick must wait 13 cycles for the credits of
 the pick six before it, so the NTX sends at most 12 flits in any 13
 consecutive cycles, 2.17 cycles a message. The bench run ``+test=credits``
-checks both loops. No run builds the NTX with another ``MESH_CREDITS``.
+checks both loops. Rev B1, for a mesh stop with L = 7, has ``MESH_CREDITS``
+= 14, which gives full rate at L = 7 and at most 14 flits in any 15 cycles
+at L = 8 (2.14 cycles a message). Its bench run ``+test=credits`` checks
+those two loops.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +328,8 @@ Address       Name                 Access  Meaning
 ============  ===================  ======  ===================================================
 0x000         ``ID``               RO      0x4E545841 in rev A, 0x4E545842 in rev B
 0x004         ``PARAMS``           RO      [3:0] ``SLOTS_PER_CORE``, [11:4] ``MESH_CREDITS``,
-                                           [15:12] ``PORT_CREDITS``
+                                           [15:12] ``PORT_CREDITS``; 0x40C6, 0x40E6 in
+                                           rev B1
 0x008         ``MSG_COUNT``        RW      core messages sent, wraps; a write sets it
 0x00C         ``DROP_COUNT``       RW      messages dropped by a squash, wraps; a write sets it
 0x040 + 4c    ``ERR_COUNT[c]``     RW      [15:0] error count of core c, holds at 0xFFFF;
