@@ -26,7 +26,7 @@ PNR_RUN = $(PNR_ENV) $(LAYPNR) --no-guess --run-record $(@D)/run_record.json -ex
 define run_stage
 @echo "Running $(2) with $(PNR_VERSION)"
 @$(3) $(PNR_RUN) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 25 $(@D)/$(2).log; echo "$(2) failed, see $(@D)/$(2).log"; exit 1; }
-@grep -E '^(Stage|Reset|Scan|Pins|Port|Worst|Clock|SRAM|Largest|Standard|Antenna|ECO|Views|Reused|Netlist)' $(@D)/$(2).log || true
+@grep -E '^(Stage|Reset|Scan|Pins|Port|Worst|Clock|SRAM|Largest|Standard|Antenna|ECO|Views|Reused|Netlist|Spares|Metal)' $(@D)/$(2).log || true
 endef
 
 # draw a DEF with openroad, which reads no database of the router
@@ -55,7 +55,7 @@ $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.sha256
 
 # global placement, scan stitch, repair and legal placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(DESIGN).floorplan.def $(PNR_SDC) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-    flow/place_report.tcl flow/picture.tcl
+    flow/spares.tcl flow/place_report.tcl flow/picture.tcl
 PLACE_OUTPUTS := $(PLACE_DIR)/$(DESIGN).place.odb $(PLACE_DIR)/$(DESIGN).place.def $(PLACE_DIR)/$(DESIGN).place.v
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_OUTPUTS) FORCE
@@ -114,9 +114,15 @@ $(ECO_DIR)/inputs.sha256: $(ROUTE_OUTPUTS) FORCE
 $(ECO_OUTPUTS) &: $(ECO_DIR)/inputs.sha256
 	$(call run_stage,flow/eco.tcl,eco,PREVIOUS_DB=$(ROUTE_DIR)/$(DESIGN).route.odb)
 
+FINAL_OUTPUTS := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v
+
+# With METAL_ECO_BASE, the final database is an earlier revision's final one with the change in
+# METAL_ECO_CHANGE made on its spare cells and routed in the metal alone.
+METAL_ECO_BASE ?=
+METAL_ECO_CHANGE ?=
+ifeq ($(METAL_ECO_BASE),)
 # fill, final database, DEF and netlist, and a picture of the routed block
 FINAL_INPUTS := $(ECO_DIR)/$(DESIGN).eco.def $(PNR_SDC) $(PNR_COMMON) flow/corners.tcl flow/finish.tcl flow/picture.tcl
-FINAL_OUTPUTS := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_OUTPUTS) FORCE
 	$(call write_digest,$(FINAL_INPUTS),$(PNR_WORDS))
@@ -124,6 +130,17 @@ $(FINAL_DIR)/inputs.sha256: $(ECO_OUTPUTS) FORCE
 $(FINAL_OUTPUTS) &: $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,flow/finish.tcl,final,PREVIOUS_DB=$(ECO_DIR)/$(DESIGN).eco.odb)
 	$(call draw,$(FINAL_DIR)/$(DESIGN).def,$(FINAL_DIR)/$(DESIGN).png,PICTURE_WIRES=1)
+else
+FINAL_INPUTS := $(METAL_ECO_BASE:.odb=.def) $(PNR_SDC) $(PNR_COMMON) flow/corners.tcl flow/metal_eco.tcl \
+    $(METAL_ECO_CHANGE) flow/picture.tcl
+
+$(FINAL_DIR)/inputs.sha256: $(METAL_ECO_BASE) FORCE
+	$(call write_digest,$(FINAL_INPUTS),$(PNR_WORDS))
+
+$(FINAL_OUTPUTS) &: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,flow/metal_eco.tcl,final,PREVIOUS_DB=$(METAL_ECO_BASE) METAL_ECO_CHANGE=$(METAL_ECO_CHANGE))
+	$(call draw,$(FINAL_DIR)/$(DESIGN).def,$(FINAL_DIR)/$(DESIGN).png,PICTURE_WIRES=1)
+endif
 
 .PHONY: cts route eco final
 cts: $(CTS_OUTPUTS)
