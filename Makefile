@@ -78,6 +78,8 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_revb.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb
 	$(MAKE) revb1200-sources
 	$(SIGNOFF) run signoff/$(DESIGN)_revb_1200.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb1200
+	$(MAKE) revb1-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_revb1.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb1
 	$(MAKE) ci-flow
 	$(MAKE) eq EQ_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v
 	$(MAKE) scan-shift vt-census LAST_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v LAST_DEF=$(PLACE_DIR)/$(DESIGN).place.def
@@ -86,6 +88,8 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_revb.toml --early $(REVB_BUILD)/synth/$(DESIGN).v
 	$(MAKE) revb1200-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_revb_1200.toml --early $(REVB1200_BUILD)/synth/$(DESIGN).v
+	$(MAKE) revb1-synth-only
+	$(SIGNOFF) run signoff/$(DESIGN)_revb1.toml --early $(REVB1_BUILD)/synth/$(DESIGN).v
 
 # Stream the GDS with KLayout, with the platform's layer map and the cells' own layouts as instances.
 # The SRAM has no layout in the platform, so its cell stays empty.
@@ -141,7 +145,7 @@ $(SIGNOFF_SUMMARIES) &: $(if $(wildcard $(SIGNOFF_RUN)/report.json),$(SIGNOFF_RU
 .PHONY: signoff-reports
 signoff-reports: $(SIGNOFF_SUMMARIES)
 
-# Hand-off views of both revisions, then the check that rev B's abstract and macros are rev A's
+# Hand-off views of every revision, each followed by the check that its abstract and macros are rev A's
 .PHONY: views views-level revision-match
 views:
 	$(MAKE) views-level
@@ -149,6 +153,8 @@ views:
 	$(MAKE) revision-match
 	$(MAKE) revb1200-views-level
 	$(MAKE) revb1200-revision-match
+	$(MAKE) revb1-views-level
+	$(MAKE) revb1-revision-match
 
 # hold rev B's macros and abstract, or the grade's, to rev A's
 MATCH_BUILD ?= $(REVB_BUILD)
@@ -177,8 +183,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-level
 signoff:
 	@status=0; $(MAKE) signoff-level || status=1; $(MAKE) revb-signoff-level || status=1; \
-	$(MAKE) revb1200-signoff-level || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A, rev B or the 1.2 GHz grade"; fi; exit $$status
+	$(MAKE) revb1200-signoff-level || status=1; $(MAKE) revb1-signoff-level || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A, rev B, the 1.2 GHz grade or rev B1"; fi; exit $$status
 
 signoff-level: $(GDS_FILE) $(FINAL_OUTPUTS) $(SYNTH_NETLIST)
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -207,7 +213,12 @@ $(REVB_STAMP): $(REVB_SRC)/inputs.sha256
 .PHONY: revb-sources
 revb-sources: $(REVB_STAMP)
 
+# Rev B's own layout settings, read last: its spare cells and its repair margins. Rev A and the grade
+# don't read them.
+REVB_SETTINGS := flow/revb.tcl
+
 REVB_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) RTL_DIR=$(REVB_SRC)/rtl SYNTH_DIR=$(REVB_BUILD)/synth \
+    FLOW_GRADE=$(REVB_SETTINGS) \
     EQ_DIR=$(REVB_BUILD)/eq EQ_NETLIST=$(REVB_BUILD)/place/$(DESIGN).place.v \
     FLOORPLAN_START=$(FLOORPLAN_DIR)/$(DESIGN).floorplan.odb SIGNOFF_CONFIG=signoff/$(DESIGN)_revb.toml \
     RESET_X_DESIGN=designs/$(DESIGN)_revb.json TARGETS_FIGURES=$(BUILD)/signoff/$(DESIGN)_revb/report.json \
@@ -258,6 +269,55 @@ revb1200-signoff-level: views-level
 
 revb1200-%: $(REVB1200_STAMP) $(FLOORPLAN_OUTPUTS)
 	$(REVB1200_MAKE) $*
+
+# Rev B1, a metal-only change on rev B's base: rev B's sources with the patches in eco/revb1 on top, and
+# rev B's layout settings. Its final database comes from rev B's by the change in eco/revb1/metal_change.tcl,
+# placed on rev B's spare cells and routed in the metal alone. Any target runs for rev B1 as revb1-TARGET,
+# in build/revb1.
+REVB1_BUILD ?= $(BUILD)/revb1
+REVB1_SRC := $(REVB1_BUILD)/src
+REVB1_PATCHES := $(REVB_PATCHES) $(sort $(wildcard eco/revb1/*.patch))
+REVB1_STAMP := $(REVB1_SRC)/applied
+
+$(REVB1_SRC)/inputs.sha256: FORCE
+	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(REVB1_PATCHES),)
+
+$(REVB1_STAMP): $(REVB1_SRC)/inputs.sha256
+	@rm -rf $(REVB1_SRC)/rtl $(REVB1_SRC)/tb
+	@cp -r rtl tb $(REVB1_SRC)/
+	@for patch in $(REVB1_PATCHES); do echo "Applying $$patch"; \
+	  patch -s -d $(REVB1_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@touch $@
+
+.PHONY: revb1-sources
+revb1-sources: $(REVB1_STAMP)
+
+REVB1_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB1_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) \
+    RTL_DIR=$(REVB1_SRC)/rtl SYNTH_DIR=$(REVB1_BUILD)/synth FLOW_GRADE=$(REVB_SETTINGS) \
+    METAL_ECO_BASE=$(REVB_BUILD)/final/$(DESIGN).odb METAL_ECO_CHANGE=eco/revb1/metal_change.tcl \
+    EQ_DIR=$(REVB1_BUILD)/eq EQ_NETLIST=$(REVB1_BUILD)/final/$(DESIGN).v \
+    SIGNOFF_CONFIG=signoff/$(DESIGN)_revb1.toml \
+    RESET_X_DESIGN=designs/$(DESIGN)_revb1.json TARGETS_FIGURES=$(BUILD)/signoff/$(DESIGN)_revb1/report.json \
+    SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_revb1 MATCH_BUILD=$(REVB1_BUILD) \
+    SCAN_CHAINS=$(REVB_BUILD)/place/scan_chains.rpt TARGETS_CLOCK_TREE=$(REVB_BUILD)/cts/clock_tree.rpt \
+    TARGETS_UTILIZATION=48 CHECK_UTILIZATION=48 SIGNOFF_QUICK_OUT=$(BUILD)/signoff/quick_revb1 \
+    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level revision-match"
+
+revb1-signoff-level revb1-signoff-quick: $(GDS_FILE)
+revb1-signoff-level: views-level
+
+# Rev B1's synthesis alone, which needs no layout of rev B
+.PHONY: revb1-synth-only
+revb1-synth-only: $(REVB1_STAMP)
+	$(REVB1_MAKE) synth
+
+# Rev B's final database is the change's start, built by rev B's make.
+.PHONY: revb1-base
+revb1-base: $(REVB_STAMP) $(FLOORPLAN_OUTPUTS)
+	$(REVB_MAKE) final
+
+revb1-%: $(REVB1_STAMP) revb1-base
+	$(REVB1_MAKE) $*
 
 # Timing, limits and clocks alone, for a look between layouts
 SIGNOFF_QUICK_OUT ?= $(BUILD)/signoff/quick

@@ -74,12 +74,15 @@ set used 0.0
 set macros {}
 set scan_flops {}
 set other_registers {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER}} continue
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} {
         lappend macros $inst
+    } elseif {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} {
+        lappend spares $inst
     } elseif {[string match $scan_flop_pattern [$master getName]]} {
         lappend scan_flops $inst
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -483,6 +486,155 @@ while {[llength $pending]} {
 }
 set enable_faults [lmap inst $scan_flops {expr {[dict exists $reached $inst] && ![dict get $reached $inst] ? [continue] : [$inst getName]}}]
 check "chains: every scan flop shifts on scan_en" {[llength $enable_faults] == 0} [lrange $enable_faults 0 4]
+
+# Spare cells, where the settings give a plan: each group complete and tied, none on a function net
+# but those that a metal change names in CHECK_SPARES_USED, and every site within reach of a group.
+if {[info exists spare_places]} {
+    set used_spares {}
+    if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+        set channel [open $::env(CHECK_SPARES_USED)]
+        set used_spares [regexp -all -inline {\S+} [read $channel]]
+        close $channel
+    }
+    set group_count [expr {[llength $spare_places] + [llength $spare_units] / 2}]
+    set kind_faults {}
+    foreach {master_name role} $spare_group {
+        set found 0
+        for {set group 0} {$group < $group_count} {incr group} {
+            set inst [$block findInst [format "%sg%02d_%s" $spare_prefix $group $role]]
+            if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master_name} {
+                incr found
+            }
+        }
+        if {$found != $group_count} {
+            lappend kind_faults "$role:$found"
+        }
+    }
+    check "spares: $group_count groups of [expr {[llength $spare_group] / 2}] cells" \
+        {[llength $kind_faults] == 0 && [llength $spares] == $group_count * [llength $spare_group] / 2} \
+        "[llength $spares] spares [lrange $kind_faults 0 4]"
+
+    set tie_faults {}
+    set function_faults {}
+    set used_faults {}
+    set centres {}
+    for {set group 0} {$group < $group_count} {incr group} {
+        set prefix [format "%sg%02d_" $spare_prefix $group]
+        set low_net [$block findNet ${prefix}low]
+        set x_sum 0.0
+        set y_sum 0.0
+        set members 0
+        foreach {master_name role} $spare_group {
+            set inst [$block findInst $prefix$role]
+            if {$inst eq "NULL"} continue
+            set box [$inst getBBox]
+            set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr members
+            set in_use [expr {[$inst getName] in $used_spares}]
+            set driving 0
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    if {$role eq "low"} {
+                        if {$net eq "NULL" || $net ne $low_net} {
+                            lappend tie_faults [$inst getName]
+                        }
+                    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        set driving 1
+                    }
+                } elseif {!$in_use && [$mterm getName] eq "CLK"} {
+                    if {$net eq "NULL" || $net eq $low_net} {
+                        lappend tie_faults [$inst getName]/CLK
+                    }
+                } elseif {!$in_use && ($net eq "NULL" || $net ne $low_net)} {
+                    lappend tie_faults [$inst getName]/[$mterm getName]
+                }
+            }
+            if {$driving && !$in_use} {
+                lappend function_faults [$inst getName]
+            } elseif {$in_use && !$driving} {
+                lappend used_faults [$inst getName]
+            }
+        }
+        if {$low_net ne "NULL"} {
+            foreach iterm [$low_net getITerms] {
+                if {![string match $prefix* [[$iterm getInst] getName]]} {
+                    lappend function_faults [[$iterm getInst] getName]
+                }
+            }
+        }
+        if {$members} {
+            lappend centres [list [expr {$x_sum / $members}] [expr {$y_sum / $members}]]
+        }
+    }
+    check "spares: every unused input on its group's tie, every flip-flop clocked" {[llength $tie_faults] == 0} \
+        [lrange $tie_faults 0 4]
+    check "spares: none on a function net but [llength $used_spares] in use" {[llength $function_faults] == 0} \
+        [lrange $function_faults 0 4]
+    check "spares: each one in use drives a net" {[llength $used_faults] == 0} [lrange $used_faults 0 4]
+
+    # Sample each row every 0.54 um, since a group's centre lies within a row of its place.
+    set step [expr {round(0.54 * $dbu)}]
+    set farthest 0.0
+    set farthest_at {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+            set nearest Inf
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_at [list [um $x] [um $y]]
+            }
+        }
+    }
+    # Each unit's registers, by their centre
+    set unit_faults {}
+    set unit_farthest 0.0
+    foreach {unit prefixes} $spare_units {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] || [string match $spare_prefix* [$inst getName]]} continue
+            set name [string map {\\ {}} [$inst getName]]
+            foreach prefix $prefixes {
+                if {[string first $prefix $name] == 0} {
+                    set box [$inst getBBox]
+                    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                    incr count
+                    break
+                }
+            }
+        }
+        if {!$count} {
+            lappend unit_faults "$unit:none"
+            continue
+        }
+        set nearest Inf
+        foreach centre $centres {
+            set nearest [expr {min($nearest, abs($x / $count - [lindex $centre 0]) + abs($y / $count - [lindex $centre 1]))}]
+        }
+        set unit_farthest [expr {max($unit_farthest, $nearest)}]
+        if {[um $nearest] > $spare_unit_reach} {
+            lappend unit_faults "$unit:[format %.1f [um $nearest]]"
+        }
+    }
+    check "spares: every unit within $spare_unit_reach um of a group" {[llength $unit_faults] == 0} \
+        "farthest [format %.1f [um $unit_farthest]] um [lrange $unit_faults 0 4]"
+    check "spares: every site within $spare_reach um of a group" {[llength $centres] > 0 && [um $farthest] <= $spare_reach} \
+        "farthest [format %.1f [um $farthest]] um at ($farthest_at)"
+}
 
 puts "$passed passed, $failed failed"
 if {$failed} {

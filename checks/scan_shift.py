@@ -157,7 +157,8 @@ def main():
 
     # hold the report's chains to the netlist's scan flip-flops
     lengths = read_chains(report)
-    scan_flops = len(re.findall(r"^\s*SDFH\w+_ASAP7_75t_(?:SL|R|L)\s", netlist.read_text(), re.M))
+    # Spare flip-flops stand outside the chains.
+    scan_flops = len(re.findall(r"^\s*SDFH\w+_ASAP7_75t_(?:SL|R|L)\s+(?!\\?spare_)", netlist.read_text(), re.M))
     print(f"scan_shift: {netlist}, {scan_flops} scan flip-flops", flush=True)
     print(f"scan_shift: {report}, {CHAINS} chains of {min(lengths.values())} to {max(lengths.values())}", flush=True)
     if sum(lengths.values()) != scan_flops:

@@ -14,6 +14,11 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
+# Rev B's spare cells stand outside the chains and ahead of the repairs.
+if {[info exists spare_places]} {
+    source $flow_dir/spares.tcl
+}
+
 # repair slew, load and fanout, scan_en's tree among them
 estimate_parasitics -placement
 repair_design
