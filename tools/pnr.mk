@@ -55,7 +55,7 @@ $(FLOORPLAN_OUTPUTS) &: $(FLOORPLAN_DIR)/inputs.sha256
 
 # global placement, scan stitch, repair and legal placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(DESIGN).floorplan.def $(PNR_SDC) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-    flow/spares.tcl flow/place_report.tcl flow/picture.tcl
+    flow/spares.tcl flow/spare_units.tcl flow/place_report.tcl flow/picture.tcl
 PLACE_OUTPUTS := $(PLACE_DIR)/$(DESIGN).place.odb $(PLACE_DIR)/$(DESIGN).place.def $(PLACE_DIR)/$(DESIGN).place.v
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_OUTPUTS) FORCE
