@@ -520,7 +520,7 @@ if {[info exists spare_places]} {
     set centres {}
     for {set group 0} {$group < $group_count} {incr group} {
         set prefix [format "%sg%02d_" $spare_prefix $group]
-        set low_net [$block findNet ${prefix}low]
+        set low_net [$block findNet ${prefix}tie]
         set x_sum 0.0
         set y_sum 0.0
         set members 0
@@ -538,7 +538,7 @@ if {[info exists spare_places]} {
                 if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
                 set net [$iterm getNet]
                 if {[$mterm getIoType] eq "OUTPUT"} {
-                    if {$role eq "low"} {
+                    if {$role eq "tie_low"} {
                         if {$net eq "NULL" || $net ne $low_net} {
                             lappend tie_faults [$inst getName]
                         }
@@ -600,30 +600,17 @@ if {[info exists spare_places]} {
     # Each unit's registers, by their centre
     set unit_faults {}
     set unit_farthest 0.0
+    source [file join $check_dir .. flow spare_units.tcl]
     foreach {unit prefixes} $spare_units {
-        set x 0.0
-        set y 0.0
-        set count 0
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isSequential] || [string match $spare_prefix* [$inst getName]]} continue
-            set name [string map {\\ {}} [$inst getName]]
-            foreach prefix $prefixes {
-                if {[string first $prefix $name] == 0} {
-                    set box [$inst getBBox]
-                    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-                    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-                    incr count
-                    break
-                }
-            }
-        }
-        if {!$count} {
+        set centre [unit_centre $block $prefixes $spare_prefix]
+        if {![llength $centre]} {
             lappend unit_faults "$unit:none"
             continue
         }
+        lassign $centre x y
         set nearest Inf
         foreach centre $centres {
-            set nearest [expr {min($nearest, abs($x / $count - [lindex $centre 0]) + abs($y / $count - [lindex $centre 1]))}]
+            set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
         }
         set unit_farthest [expr {max($unit_farthest, $nearest)}]
         if {[um $nearest] > $spare_unit_reach} {

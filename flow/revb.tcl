@@ -7,8 +7,8 @@ set setup_margin 10
 # spare cells
 # One group, west to east in one row. Its gates and ties are kept from the repairs.
 set spare_group {
-    TIELOx1_ASAP7_75t_L low
-    TIEHIx1_ASAP7_75t_L high
+    TIELOx1_ASAP7_75t_L tie_low
+    TIEHIx1_ASAP7_75t_L tie_high
     INVx2_ASAP7_75t_L inv_0
     INVx2_ASAP7_75t_L inv_1
     BUFx2_ASAP7_75t_L buf_0

@@ -8,29 +8,7 @@ foreach {master_name role} $spare_group {
     incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
 }
 
-# Unit centres from the registers' global places
-proc unit_centre {prefixes} {
-    set x 0.0
-    set y 0.0
-    set count 0
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isSequential]} continue
-        set name [string map {\\ {}} [$inst getName]]
-        foreach prefix $prefixes {
-            if {[string first $prefix $name] == 0} {
-                set box [$inst getBBox]
-                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-                incr count
-                break
-            }
-        }
-    }
-    if {!$count} {
-        error "no registers start with $prefixes"
-    }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
+source [file join [file dirname [info script]] spare_units.tcl]
 
 # The macro band with its halo
 lassign $macro_halo halo_x halo_y
@@ -90,7 +68,11 @@ set centres [lmap place $spare_places {
     list [expr {[$core xMin] + [lindex $place 0] * $dbu}] [expr {[$core yMin] + [lindex $place 1] * $dbu}]
 }]
 foreach {unit prefixes} $spare_units {
-    lassign [unit_centre $prefixes] x y
+    set centre [unit_centre $block $prefixes $spare_prefix]
+    if {![llength $centre]} {
+        error "no registers start with $prefixes"
+    }
+    lassign $centre x y
     if {$y > $band_low && $y < $band_high} {
         set y [expr {$y - $band_low < $band_high - $y ? $band_low - $dbu : $band_high + $dbu}]
     }
@@ -102,7 +84,7 @@ set group 0
 foreach centre $centres {
     set prefix [format "%sg%02d_" $spare_prefix $group]
     lassign [free_place {*}$centre $group_width] x y orient
-    set low_net [odb::dbNet_create $block ${prefix}low]
+    set low_net [odb::dbNet_create $block ${prefix}tie]
     foreach {master_name role} $spare_group {
         set master [[ord::get_db] findMaster $master_name]
         set inst [odb::dbInst_create $block $master $prefix$role]
@@ -122,7 +104,7 @@ foreach centre $centres {
                 } else {
                     $iterm connect $low_net
                 }
-            } elseif {$role eq "low"} {
+            } elseif {$role eq "tie_low"} {
                 $iterm connect $low_net
             }
         }
