@@ -301,7 +301,8 @@ REVB1_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB1_BUILD) REVA_BUILD=$(REVA
     SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_revb1 MATCH_BUILD=$(REVB1_BUILD) \
     SCAN_CHAINS=$(REVB_BUILD)/place/scan_chains.rpt TARGETS_CLOCK_TREE=$(REVB_BUILD)/cts/clock_tree.rpt \
     TARGETS_UTILIZATION=48 CHECK_UTILIZATION=48 SIGNOFF_QUICK_OUT=$(BUILD)/signoff/quick_revb1 \
-    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level revision-match"
+    CHECK_SPARES_USED=$(REVB1_BUILD)/final/spares_used.txt \
+    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level revision-match metal-layers"
 
 revb1-signoff-level revb1-signoff-quick: $(GDS_FILE)
 revb1-signoff-level: views-level
@@ -314,10 +315,17 @@ revb1-synth-only: $(REVB1_STAMP)
 # Rev B's final database is the change's start, built by rev B's make.
 .PHONY: revb1-base
 revb1-base: $(REVB_STAMP) $(FLOORPLAN_OUTPUTS)
-	$(REVB_MAKE) final
+	$(REVB_MAKE) final gds
 
 revb1-%: $(REVB1_STAMP) revb1-base
 	$(REVB1_MAKE) $*
+
+# Compare a metal-only change's GDS with its base's layer by layer, and fail where a cell or a layer
+# below the metal differs
+.PHONY: metal-layers
+metal-layers: $(GDS_FILE)
+	$(PYTHON) checks/layer_diff.py $(METAL_ECO_BASE:.odb=.gds) $(GDS_FILE) --layers $(ASAP7_DIR)/KLayout/asap7.lyp \
+	  --metal-only --report $(FINAL_DIR)/layers.rpt
 
 # Timing, limits and clocks alone, for a look between layouts
 SIGNOFF_QUICK_OUT ?= $(BUILD)/signoff/quick

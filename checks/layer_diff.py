@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# GDS layer comparison
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+import klayout.db as db
+
+
+def layer_names(properties):
+    names = {}
+    text = Path(properties).read_text()
+    for name, layer, datatype in re.findall(r"<name>\d+\s*/\s*\d+\s+([^<]*)</name>\s*<source>(\d+)/(\d+)@", text):
+        names[(int(layer), int(datatype))] = name.strip()
+    return names
+
+
+def top_cell(layout, path):
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        print(f"layer_diff: FAILED, {path} has {len(tops)} top cells")
+        sys.exit(1)
+    return tops[0]
+
+
+# layers that a cell draws on, itself or through its children
+def drawn_layers(layout, cell_name, keys, known={}):
+    if (id(layout), cell_name) not in known:
+        cell = layout.cell(cell_name)
+        known[(id(layout), cell_name)] = [(layer, datatype) for layer, datatype in keys
+                                          if layout.find_layer(layer, datatype) is not None
+                                          and not cell.bbox(layout.find_layer(layer, datatype)).empty()]
+    return known[(id(layout), cell_name)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("before")
+    parser.add_argument("after")
+    parser.add_argument("--layers", required=True, help="KLayout layer properties, for the layer names")
+    parser.add_argument("--report", help="table of the layers that differ")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail where a layer below the metal differs or a cell instance comes or goes")
+    args = parser.parse_args()
+
+    names = layer_names(args.layers)
+    layouts = []
+    for path in (args.before, args.after):
+        if not Path(path).is_file():
+            print(f"layer_diff: FAILED, no {path}")
+            sys.exit(1)
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+        print(f"layer_diff: read {path}, {layout.cells()} cells", flush=True)
+
+    # Compare each cell's own shapes layer by layer, and its instances, by name. Vias and cells are
+    # instances, so equal cells and equal instances make equal layers.
+    for layout, path in zip(layouts, (args.before, args.after)):
+        top_cell(layout, path)
+    keys = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
+    cell_names = sorted({cell.name for layout in layouts for cell in layout.each_cell()})
+    differences = {}
+    instance_faults = []
+    for cell_name in cell_names:
+        cells = [layout.cell(cell_name) for layout in layouts]
+        if None in cells:
+            instance_faults.append(f"{cell_name}: in one layout only")
+            continue
+        instances = [Counter(f"{inst.cell.name} {inst.cplx_trans} {inst.size()}" for inst in cell.each_inst()) for cell in cells]
+        if instances[0] != instances[1]:
+            instance_faults.append(f"{cell_name}: {sum((instances[0] - instances[1]).values())} instances gone, "
+                                   f"{sum((instances[1] - instances[0]).values())} new")
+
+            # An instance that comes or goes changes every layer that its cell draws on
+            for side, changed in enumerate((instances[0] - instances[1], instances[1] - instances[0])):
+                counts = Counter()
+                for key, count in changed.items():
+                    counts[key.split(" ", 1)[0]] += count
+                for child_name, count in counts.items():
+                    for layer, datatype in drawn_layers(layouts[side], child_name, keys):
+                        gone, new_shapes = differences.get((layer, datatype), (0, 0))
+                        differences[(layer, datatype)] = (gone + count, new_shapes) if side == 0 else (gone, new_shapes + count)
+        for layer, datatype in keys:
+            shapes = []
+            for layout, cell in zip(layouts, cells):
+                index = layout.find_layer(layer, datatype)
+                shapes.append(Counter(str(shape) for shape in cell.shapes(index).each()) if index is not None else Counter())
+            if shapes[0] != shapes[1]:
+                gone = sum((shapes[0] - shapes[1]).values())
+                new_shapes = sum((shapes[1] - shapes[0]).values())
+                count = differences.get((layer, datatype), (0, 0))
+                differences[(layer, datatype)] = (count[0] + gone, count[1] + new_shapes)
+    rows = [(layer, datatype, names.get((layer, datatype), ""), gone, new_shapes)
+            for (layer, datatype), (gone, new_shapes) in sorted(differences.items())]
+    for layer, datatype, name, gone, new_shapes in rows:
+        print(f"layer_diff: {layer}/{datatype} {name}: {gone} shapes gone, {new_shapes} new", flush=True)
+    for fault in instance_faults:
+        print(f"layer_diff: instances differ in {fault}", flush=True)
+
+    lines = ["Layers whose shapes differ (generated by checks/layer_diff.py)",
+             f"before {args.before}", f"after  {args.after}", f"layers compared {len(keys)}", ""]
+    lines += [f"{layer:4d}/{datatype:<4d} {name:20s} {gone:8d} shapes gone {new_shapes:8d} new" for layer, datatype, name, gone, new_shapes in rows]
+    lines += [f"instances differ in {fault}" for fault in instance_faults]
+    lines.append(f"\n{len(rows)} of {len(keys)} layers differ")
+    # A metal-only change moves no cell and draws below M1 nothing
+    base_faults = [name or f"{layer}/{datatype}" for layer, datatype, name, _, _ in rows if not re.match(r"[MV]\d", name)]
+    cell_faults = []
+    for cell_name in cell_names:
+        cells = [layout.cell(cell_name) for layout in layouts]
+        if None in cells:
+            continue
+        instances = [Counter(f"{inst.cell.name} {inst.cplx_trans}" for inst in cell.each_inst() if not inst.cell.name.upper().startswith("VIA"))
+                     for cell in cells]
+        if instances[0] != instances[1]:
+            cell_faults.append(cell_name)
+    lines.append(f"layers below the metal that differ: {', '.join(base_faults) or 'none'}")
+    lines.append(f"cells whose cell instances differ: {', '.join(cell_faults) or 'none'}")
+    if args.report:
+        Path(args.report).write_text("\n".join(lines) + "\n")
+    print(f"layer_diff: {len(rows)} of {len(keys)} layers differ, instances differ in {len(instance_faults)} cells: "
+          + ", ".join(name or f"{layer}/{datatype}" for layer, datatype, name, _, _ in rows))
+
+    if args.metal_only:
+        if base_faults or cell_faults:
+            print(f"layer_diff: FAILED, not a metal-only change: layers {base_faults}, cell instances in {cell_faults}")
+            sys.exit(1)
+        print("layer_diff: PASSED, metal and vias only")
+
+
+if __name__ == "__main__":
+    main()
