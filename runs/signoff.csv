@@ -20,19 +20,19 @@ mynah_ntx_revb,bench_cycles_per_message,2
 mynah_ntx_revb,bench_uncontended_commit_latency_cycles,8
 mynah_ntx_revb,bench_workload_end_ns,2481.1
 mynah_ntx_revb,bench_workload_start_ns,299.5
-mynah_ntx_revb,cell_area_um2,11899.5
+mynah_ntx_revb,cell_area_um2,12099
 mynah_ntx_revb,core_area_um2,34577.9
 mynah_ntx_revb,die_area_um2,35660.3
 mynah_ntx_revb,excepted_endpoints,36
 mynah_ntx_revb,exceptions,7
-mynah_ntx_revb,hold_slack_ns,0.015181
+mynah_ntx_revb,hold_slack_ns,0.015157
 mynah_ntx_revb,max_delays_ns,0.909
 mynah_ntx_revb,period_ns,0.909
-mynah_ntx_revb,power_mw,85.2638
-mynah_ntx_revb,setup_slack_ns,0.007906
+mynah_ntx_revb,power_mw,85.2425
+mynah_ntx_revb,setup_slack_ns,0.065094
 mynah_ntx_revb,synth_cells,63040
 mynah_ntx_revb,timed_endpoints,72528
-mynah_ntx_revb,wire_length_um,957817
+mynah_ntx_revb,wire_length_um,962614
 mynah_ntx_revb_1200,bench_cycles_per_message,2
 mynah_ntx_revb_1200,bench_uncontended_commit_latency_cycles,8
 mynah_ntx_revb_1200,bench_workload_end_ns,2273.7
