@@ -237,6 +237,11 @@ configuration responses too, and compares it with the tail's
 ``mesh_side``. What the mesh stop does on a mismatch is its own choice, as
 the block neither sees nor repeats it.
 
+Rev B's layout since release 1.2 (run b05) also carries 66 groups of spare
+cells in its base layers, which are tied off and drive nothing, so that a
+later change can be made in the metal alone (rev B1 below). They add 1,386
+cells, 0.46% of the core, and no port, pin or timing arc.
+
 Both revisions have the same outline, pins, macro placement and power grid.
 Sign-off's frozen check holds rev B's outline, ports, pin shapes and pin
 order, and every wire and via on M8, M9 and the via layers between M7 and
@@ -261,7 +266,7 @@ differs for you is the clock and what follows from it:
    :widths: 40 30 30
 
    * - Figure
-     - Rev B (b01)
+     - Rev B (b05)
      - Grade (g02)
    * - ``clk_core``
      - 1.1 GHz (909 ps)
@@ -270,19 +275,19 @@ differs for you is the clock and what follows from it:
      - 364, 409, 455 ps
      - 333, 375, 417 ps
    * - Mean clock arrival at the registers, SS, TT, FF
-     - 336, 255, 210 ps
+     - 326, 247, 204 ps
      - 312, 233, 190 ps
    * - Power on the sign-off workload
-     - 85.3 mW
+     - 85.2 mW
      - 91.0 mW
    * - Static drop, VDD and VSS
-     - 0.90%, 0.67%
+     - 0.89%, 0.72%
      - 0.83%, 0.94%
    * - Scan chains
      - 16 of 861 flip-flops
      - 16 of 866 flip-flops
    * - Setup at SS, hold at FF (sign-off)
-     - +7.9 ps, +15.2 ps (b02)
+     - +65.1 ps, +15.2 ps
      - +47.2 ps, +12.1 ps
 
 The budgets are the same shares of the period (40%, 45% and 50%), so your

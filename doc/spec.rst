@@ -1082,10 +1082,12 @@ new base.
 Setup and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Rev B's layout with spares (release 1.2) is closed with the margins that
-"Setup margin" derives for the grade: its repairs aim at 10 ps of setup and
-15 ps of hold. Rev B's 1.0 layout repaired setup to zero and closed at
-+7.9 ps.
+Rev B's layout with spares (run b05) is closed with the margins that "Setup
+margin" derives for the grade: its repairs aim at 10 ps of setup and 15 ps
+of hold, and its ECO stage leaves a layout alone only with both. The flow
+read +53.5 ps of setup at SS and +16.1 ps of hold at FF at the end, and
+sign-off +65.1 ps and +15.2 ps. Rev B's 1.0 layout (run b01) repaired setup
+to zero and closed at +7.9 ps at sign-off, without a stated margin.
 
 Rev B1
 ------
@@ -1462,25 +1464,29 @@ Sign-off
 
 The installed ``signoff`` command is the sign-off. Its configurations are
 ``signoff/mynah_ntx.toml`` for rev A, ``signoff/mynah_ntx_revb.toml`` for
-rev B and ``signoff/mynah_ntx_revb_1200.toml`` for the 1.2 GHz grade. Each
-includes the locked limits file of its own name, which holds the
-specification's limits and goals (rev B's and the grade's with a cells
-ceiling for their own size, and the grade's with the 833 ps period). The rev
-B and grade configurations add a frozen table that holds their outline,
-ports, pin shapes and order, and the grid's wires on M8, M9 and the vias
-between M7 and M9, to rev A's final layout. The grade's configuration gives
+rev B, ``signoff/mynah_ntx_revb_1200.toml`` for the 1.2 GHz grade and
+``signoff/mynah_ntx_revb1.toml`` for rev B1. Each includes the locked limits
+file of its own name, which holds the specification's limits and goals (rev
+B's, the grade's and rev B1's with a cells ceiling for their own size, and
+the grade's with the 833 ps period; rev B1's are rev B's). The rev B and
+grade configurations add a frozen table that holds their outline, ports, pin
+shapes and order, and the grid's wires on M8, M9 and the vias between M7 and
+M9, to rev A's final layout. Rev B1's frozen table holds the same to rev B's
+final layout, and its base layers too: every cell and its place, fill
+included. Rev B1's equivalence check compares its final netlist with rev B1's
+synthesized RTL. The grade's configuration gives
 its modes ``CORE_PERIOD`` = 833. What is not met yet is listed with its
 figure in ``signoff/pending``.
 
 CI runs ``signoff run signoff/mynah_ntx.toml --only
 lock,design,bench,coverage,mutants``, and ``--only lock,design,bench`` on
-rev B's and the grade's configurations, the flow through placement of rev A
+rev B's, the grade's and rev B1's configurations, the flow through placement of rev A
 with the floorplan check, the equivalence check of the placed netlist, the
 scan shift simulation and the Vt census of the placed design, and ``signoff
-run --early`` on rev A's placed DEF and on the synthesized netlists of rev B
-and the grade. ``make signoff`` rebuilds rev A, rev B and the grade from a
-clean checkout to GDS and runs the command and the project's own checks for
-each. A configuration is signed off when one such run gives ``SIGNOFF PASS``
+run --early`` on rev A's placed DEF and on the synthesized netlists of rev B,
+the grade and rev B1. ``make signoff`` rebuilds all four from a clean
+checkout to GDS and runs the command and the project's own checks for each,
+with the comparison of rev B1's GDS with rev B's for rev B1. A configuration is signed off when one such run gives ``SIGNOFF PASS``
 for it and the project's own checks pass.
 
 .. list-table:: Targets and where they are checked
@@ -1523,6 +1529,14 @@ for it and the project's own checks pass.
      - 44% (rev A), 48% (rev B and the grade), +- 3 points, 5:1, as in
        "Floorplan"
      - floorplan check script, in CI
+   * - Spare cells of rev B: count of each kind, inputs tied, no spare on
+       a function net, every site within 36 um and every unit within 16 um
+       of a group
+     - the plan in "Spare cells"
+     - floorplan check script, in the targets check of rev B and rev B1
+   * - Rev B1 changes nothing below the metal and no cell
+     - exact
+     - sign-off frozen check of rev B1 (base layers), GDS layer comparison
    * - Scan chains shift
      - every chain
      - scan shift simulation
@@ -1555,3 +1569,10 @@ Revisions
        checkout of commit ``12e2dde`` rebuilt all three layouts byte for
        byte and signed off all three with the release bars (runs r10, b04
        and g04).
+   * - 1.2
+     - Rev B in a new layout with spare cells in its base layers, closed with
+       the setup and hold margins (run b05), and rev B1, 14 mesh credits for
+       a mesh stop with a loop of 7 cycles, made from it in the metal alone
+       (run m01), with the hand-off views of both. Rev A and the grade are
+       those of release 1.1. Not yet released: its run from a clean
+       checkout has not been made.

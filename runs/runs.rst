@@ -280,6 +280,26 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 12,120
      - `release 1.1 <release_1_1.rst>`_
+   * - b05
+     - rev B with 66 spare groups, closed with 10 ps of setup and 15 ps of hold margin; whole sign-off with ``--record``: SIGNOFF PASS, 29 checks
+     - 63,040 synth, 86,214 final
+     - +65.1 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,099
+     - `b05: rev B with spare cells <b05_revb_spares.rst>`_
+   * - m01
+     - rev B1 from b05 in the metal alone, 8 spare cells on 2 groups, 18 nets; whole sign-off with ``--record``: SIGNOFF PASS, 29 checks, frozen base layers included
+     - 62,575 synth, 86,214 final
+     - +65.2 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,099
+     - `m01: rev B1, the first metal-only change <m01_revb1_metal_change.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
 with, a set for each revision. It is written by ``signoff run CONFIG
@@ -287,3 +307,5 @@ with, a set for each revision. It is written by ``signoff run CONFIG
 SIGNOFF_FLAGS=--record``), rev B's by run b01's whole sign-off
 (``signoff run signoff/mynah_ntx_revb.toml --record``), and the grade's by
 run g02's (``signoff run signoff/mynah_ntx_revb_1200.toml --record``).
+Rev B's set is now run b05's and rev B1's run m01's, each
+written by ``signoff run CONFIG --record`` on that layout.
