@@ -1254,7 +1254,14 @@ between 492 unpaired registers and ended inconclusive (exit 2) after three
 minutes, so the miters and the linearity check of ``make formal`` compare
 the two RTLs instead. The equivalence tool proves the grade's placed netlist
 equal to the grade's RTL (``make revb1200-eq``, 27 s), and sign-off's
-equivalence check proves its final netlist.
+equivalence check proves its final netlist against its synthesized one.
+Sign-off's rtl check, which compares the final netlist with the RTL itself,
+proves all but 66 of its 44,280 compare points and rests those on 20,000
+random cycles: the CRC's partial register
+(``egress.crc_step.partial[31:0]``), the output sideband register
+(``egress.mesh_side[31:0]``) and ``configuration.drops[2:1]``. Rev B's
+and rev B1's rtl checks rest 68 points the same way, the same two 32-bit
+registers and ``configuration.drops[3:0]``.
 
 The bank arbiter and the two configuration counters were synthesized for
 909 ps as ripple chains. Synthesis for 833 ps builds them faster, and no RTL
