@@ -114,4 +114,7 @@ rests 68 of 44,040 compare points on 20,000 random cycles:
 The targets check passed (8 rows: utilization 46.2%, port registers 6.3 ps
 from the mean clock arrival, IR share 0.89%), and so did the Vt census. The
 scan shift, reset from X, views and revision match were not run on b05 by
-themselves; the release 1.2 run covers them.
+themselves; the release 1.2 run covers them. The equivalence tool's own run
+on b05's placed netlist against rev B's RTL (``make revb-eq``, run later on
+the same build) proved it equivalent in 26 s, the 66 spare flip-flops
+included.

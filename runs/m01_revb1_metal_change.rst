@@ -153,3 +153,19 @@ of the equivalence tool on the netlist of a scratch copy of this stage (the
 same DEF) ended inconclusive (exit 2) after 940 s, naming the 66 spare
 flip-flops as registers without a partner, so sign-off's equivalence check
 is the proof of rev B1's netlist. The release run covers the own checks.
+
+Later runs of the equivalence tool, each in a scratch folder with the job
+of ``make eq`` and the changes named below, show that the spare flip-flops alone do not
+stop it: rev B's placed netlist of run b05 against rev B's RTL (``make
+revb-eq``) and rev B's final netlist of b05 were both proved equivalent, in
+26 s and 25 s, spares included. On rev B1's final netlist against rev B1's
+RTL three more runs ended inconclusive (exit 2): with rev B's synthesis
+stages as hints in place of rev B1's (1,002 s), with the reset named
+(``rst_core_n`` low for 8 cycles, 765 s), and with the reset named and
+registers that no reset sets chosen after it (993 s). The last reports no
+difference found and 58,222 compare points that its hints left undecided
+(the configuration's ``cfg_ready`` and the core credits first); its
+suspects, ``configuration.cfg_ready`` and ``configuration.waiting``, come
+from registers that it paired by behaviour, not from the two changed
+registers. The equivalence tool's proof of rev B1's netlist stays open;
+sign-off's equivalence and rtl checks are what covers it.
