@@ -1581,5 +1581,6 @@ Revisions
        the setup and hold margins (run b05), and rev B1, 14 mesh credits for
        a mesh stop with a loop of 7 cycles, made from it in the metal alone
        (run m01), with the hand-off views of both. Rev A and the grade are
-       those of release 1.1. Not yet released: its run from a clean
-       checkout has not been made.
+       those of release 1.1. A clean checkout of commit ``f119b31``
+       rebuilt all four layouts byte for byte and signed off all four with
+       the release bars (runs r12, b06, g05 and m02).

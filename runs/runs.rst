@@ -300,6 +300,56 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 12,099
      - `m01: rev B1, the first metal-only change <m01_revb1_metal_change.rst>`_
+   * - r11
+     - release 1.2, first attempt, from a clean checkout of ``9b3ded0`` moved to ``ba714ca``, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks pass; cut during rev B's sign-off
+     - 58,762 synth, 80,403 final
+     - +62.1 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,266
+     - `release 1.2 <release_1_2.rst>`_
+   * - r12
+     - release 1.2 from a clean checkout of ``f119b31``, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 29 checks; own checks pass
+     - 58,762 synth, 80,403 final
+     - +62.1 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 11,266
+     - `release 1.2 <release_1_2.rst>`_
+   * - b06
+     - release 1.2, same run: layout byte for byte b05's; SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - 63,040 synth, 86,214 final
+     - +65.1 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,099
+     - `release 1.2 <release_1_2.rst>`_
+   * - g05
+     - release 1.2, same run: layout byte for byte g02's; SIGNOFF PASS, 30 checks, frozen and record included; own checks, views and revision match pass
+     - 62,600 synth, 86,685 final
+     - +47.2 (sign-off, func SS)
+     - 0
+     - +12.1 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,120
+     - `release 1.2 <release_1_2.rst>`_
+   * - m02
+     - release 1.2, same run: layout byte for byte m01's; SIGNOFF PASS, 30 checks, frozen with rev B's base layers and record included; own checks, views, revision match and the metal-only comparison (13 layers) pass
+     - 62,575 synth, 86,214 final
+     - +65.2 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,099
+     - `release 1.2 <release_1_2.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
 with, a set for each revision. It is written by ``signoff run CONFIG
