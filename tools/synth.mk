@@ -49,12 +49,13 @@ synth: $(SYNTH_NETLIST)
 
 # Rebuild on content, not dates
 # The stamp is rewritten only when the hash of the inputs changes, so the
-# netlist is redone exactly when an input's content does.
+# netlist is redone exactly when an input's content does. Each writer takes a
+# file of its own, since sign-offs side by side check the same netlist.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version; echo '$(SYNTH_SETTINGS)'; \
-	   sha256sum $(SYNTH_RTL) tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_RC); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && { $(GATESYN) --version; echo '$(SYNTH_SETTINGS)'; \
+	   sha256sum $(SYNTH_RTL) tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_RC); } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(SYNTH_TOP), $(words $(SYNTH_RTL)) RTL files, $(SYNTH_THREADS) threads"
