@@ -27,10 +27,11 @@ endif
 # Rewrite a stage's digest only when it changes, so that the stage is redone when the content of its inputs
 # or the tool's version changes, and never for file dates alone.
 # $(1): input files, $(2): further words, such as the tool's version
+# Each writer takes a file of its own, so that sign-offs side by side can check the same stage at once.
 define write_digest
 @mkdir -p $(@D)
-@{ sha256sum $(1) && printf '%s\n' '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@D) changed"; fi
+@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1) && printf '%s\n' '$(2)'; } > $$new && \
+  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "Inputs of $(@D) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -80,6 +81,8 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_revb_1200.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb1200
 	$(MAKE) revb1-sources
 	$(SIGNOFF) run signoff/$(DESIGN)_revb1.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_revb1
+	$(MAKE) s8-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_s8.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_s8
 	$(MAKE) ci-flow
 	$(MAKE) eq EQ_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v
 	$(MAKE) scan-shift vt-census LAST_NETLIST=$(PLACE_DIR)/$(DESIGN).place.v LAST_DEF=$(PLACE_DIR)/$(DESIGN).place.def
@@ -90,6 +93,8 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_revb_1200.toml --early $(REVB1200_BUILD)/synth/$(DESIGN).v
 	$(MAKE) revb1-synth-only
 	$(SIGNOFF) run signoff/$(DESIGN)_revb1.toml --early $(REVB1_BUILD)/synth/$(DESIGN).v
+	$(MAKE) s8-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_s8.toml --early $(S8_BUILD)/synth/$(DESIGN).v
 
 # Stream the GDS with KLayout, with the platform's layer map and the cells' own layouts as instances.
 # The SRAM has no layout in the platform, so its cell stays empty.
@@ -155,6 +160,8 @@ views:
 	$(MAKE) revb1200-revision-match
 	$(MAKE) revb1-views-level
 	$(MAKE) revb1-revision-match
+	$(MAKE) s8-views-level
+	$(MAKE) s8-pin-match
 
 # hold rev B's macros and abstract, or the grade's, to rev A's
 MATCH_BUILD ?= $(REVB_BUILD)
@@ -163,6 +170,13 @@ revision-match:
 	$(PYTHON) checks/revision_match.py --macro-master 'fakeregfile_.*' \
 	  --def $(REVA_BUILD)/final/$(DESIGN).def $(MATCH_BUILD)/final/$(DESIGN).def \
 	  --lef $(REVA_BUILD)/views/$(DESIGN)/$(DESIGN).lef $(MATCH_BUILD)/views/$(DESIGN)/$(DESIGN).lef
+
+# hold the 8-slot derivative's abstract to rev A's: every pin in place, the north pins lifted by the
+# height difference
+.PHONY: pin-match
+pin-match:
+	$(PYTHON) checks/pin_match.py $(REVA_BUILD)/views/$(DESIGN)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).lef \
+	  --report $(VIEWS_DIR)/pin_match.rpt
 
 # Hand-off views of one revision: GDS, abstract, a timing model for each corner, netlist, parasitics,
 # constraints and the SDC of each mode. The sign-off summaries join them once a sign-off run has reported.
@@ -181,10 +195,25 @@ SIGNOFF_CHECKS ?= scan-shift reset-x vt-census targets
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-level
+# The layouts are built one configuration after another, since rev B starts from rev A's floorplan and
+# rev B1 from rev B's final database. The sign-offs then run SIGNOFF_JOBS at a time, each with its
+# output kept together.
+SIGNOFF_JOBS ?= 1
+SIGNOFF_LEVELS := signoff-level revb-signoff-level revb1200-signoff-level revb1-signoff-level s8-signoff-level
+
+.PHONY: signoff-builds
+signoff-builds:
+	-$(MAKE) gds views-level
+	-$(MAKE) revb-gds revb-views-level
+	-$(MAKE) revb1200-gds revb1200-views-level
+	-$(MAKE) revb1-gds revb1-views-level
+	-$(MAKE) s8-gds s8-views-level
+
 signoff:
-	@status=0; $(MAKE) signoff-level || status=1; $(MAKE) revb-signoff-level || status=1; \
-	$(MAKE) revb1200-signoff-level || status=1; $(MAKE) revb1-signoff-level || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A, rev B, the 1.2 GHz grade or rev B1"; fi; exit $$status
+	@status=0; $(MAKE) -k signoff-builds || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) -O $(SIGNOFF_LEVELS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED for rev A, rev B, the 1.2 GHz grade, rev B1 or the 8-slot derivative"; fi; \
+	exit $$status
 
 signoff-level: $(GDS_FILE) $(FINAL_OUTPUTS) $(SYNTH_NETLIST)
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -319,6 +348,45 @@ revb1-base: $(REVB_STAMP) $(FLOORPLAN_OUTPUTS)
 
 revb1-%: $(REVB1_STAMP) revb1-base
 	$(REVB1_MAKE) $*
+
+# The 8-slot derivative: rev B1's sources with the patches in eco/s8 on top, rev B's layout settings with
+# the derivative's outline and spare places, and a floorplan of its own in rev A's width. Any target runs
+# for the derivative as s8-TARGET, in build/s8.
+S8_BUILD ?= $(BUILD)/s8
+S8_SRC := $(S8_BUILD)/src
+S8_PATCHES := $(REVB1_PATCHES) $(sort $(wildcard eco/s8/*.patch))
+S8_STAMP := $(S8_SRC)/applied
+
+$(S8_SRC)/inputs.sha256: FORCE
+	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(S8_PATCHES),)
+
+$(S8_STAMP): $(S8_SRC)/inputs.sha256
+	@rm -rf $(S8_SRC)/rtl $(S8_SRC)/tb
+	@cp -r rtl tb $(S8_SRC)/
+	@for patch in $(S8_PATCHES); do echo "Applying $$patch"; \
+	  patch -s -d $(S8_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@touch $@
+
+.PHONY: s8-sources
+s8-sources: $(S8_STAMP)
+
+S8_SETTINGS := flow/s8.tcl
+
+S8_MAKE = $(MAKE) --no-print-directory BUILD=$(S8_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) \
+    RTL_DIR=$(S8_SRC)/rtl SYNTH_DIR=$(S8_BUILD)/synth FLOW_GRADE=$(S8_SETTINGS) \
+    EQ_DIR=$(S8_BUILD)/eq EQ_NETLIST=$(S8_BUILD)/place/$(DESIGN).place.v \
+    SIGNOFF_CONFIG=signoff/$(DESIGN)_s8.toml \
+    RESET_X_DESIGN=designs/$(DESIGN)_s8.json TARGETS_FIGURES=$(BUILD)/signoff/$(DESIGN)_s8/report.json \
+    SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_s8 \
+    TARGETS_UTILIZATION=44 CHECK_UTILIZATION=44 SIGNOFF_QUICK_OUT=$(BUILD)/signoff/quick_s8 \
+    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) views-level pin-match"
+
+# The pin comparison needs rev A's views as well.
+s8-signoff-level s8-signoff-quick: $(GDS_FILE)
+s8-signoff-level: views-level
+
+s8-%: $(S8_STAMP)
+	$(S8_MAKE) $*
 
 # Compare a metal-only change's GDS with its base's layer by layer, and fail where a cell or a layer
 # below the metal differs

@@ -62,14 +62,22 @@ check "settings: chain count" {$scan_chain_count == 16} $scan_chain_count
 # outline and utilization
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-check "outline: 5:1" {abs($core_width / $core_height - $aspect_target) < 0.05} [format "%.3f x %.3f um" $core_width $core_height]
-# the frozen outline of the specification's RTL freeze
+# The 8-slot derivative keeps rev A's width and takes the height that its own trial layout gave.
 set frozen_outline {308 7700}
+set derivative_outline {331 7700}
+if {[info exists core_sites]} {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    check "outline: rev A's width" {[$core dx] == [lindex $frozen_outline 1] * $site_width} [format "%.3f x %.3f um" $core_width $core_height]
+    set frozen_outline $derivative_outline
+} else {
+    check "outline: 5:1" {abs($core_width / $core_height - $aspect_target) < 0.05} [format "%.3f x %.3f um" $core_width $core_height]
+}
 set site_row [lindex [$block getRows] 0]
 set outline [list [expr {round([$core dy] / double([[$site_row getSite] getHeight]))}] \
     [expr {round([$core dx] / double([[$site_row getSite] getWidth]))}]]
-check "outline: frozen rows x sites" {$outline eq $frozen_outline && [list $frozen_rows $frozen_sites] eq $frozen_outline} \
-    "[join $outline { x }] (settings [list $frozen_rows $frozen_sites])"
+set settings_outline [expr {[info exists frozen_rows] ? [list $frozen_rows $frozen_sites] : "derived"}]
+check "outline: frozen rows x sites" {$outline eq $frozen_outline && $settings_outline eq $frozen_outline} \
+    "[join $outline { x }] (settings $settings_outline)"
 set used 0.0
 set macros {}
 set scan_flops {}
@@ -101,10 +109,10 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     check "utilization of the routed block" {abs($utilization - $utilization_target) <= $utilization_tolerance} \
-        [format "%.1f %%" $utilization]
+        [format "%.1f %% (%.1f um2 of %.1f um2)" $utilization [expr {$used / $dbu / $dbu}] [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
 } else {
     check "utilization of the placed block below the target" {$utilization < $utilization_target} \
-        [format "%.1f %%" $utilization]
+        [format "%.1f %% (%.1f um2 of %.1f um2)" $utilization [expr {$used / $dbu / $dbu}] [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
 }
 
 # macro row: count, bank order, orientation, pairs, flush ends, grid, keep-outs

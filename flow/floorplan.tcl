@@ -98,6 +98,13 @@ set core_area [expr {($placed_area + $macro_area) / ($target_utilization - $tap_
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($aspect_ratio * $core_height / $site_width)}]
+
+# With a fixed width, the area sets the height alone.
+if {[info exists core_sites]} {
+    set sites $core_sites
+    set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+    set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set derived_rows $rows
 set derived_sites $sites

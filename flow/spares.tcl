@@ -14,12 +14,24 @@ source [file join [file dirname [info script]] spare_units.tcl]
 lassign $macro_halo halo_x halo_y
 set band_low Inf
 set band_high -Inf
+set macro_keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set band_low [expr {min($band_low, [$box yMin] - $halo_y * $dbu)}]
         set band_high [expr {max($band_high, [$box yMax] + $halo_y * $dbu)}]
+        lappend macro_keepouts [list [expr {[$box xMin] - $halo_x * $dbu}] [expr {[$box xMax] + $halo_x * $dbu}]]
     }
+}
+
+# return whether a point of the macro band lies in a channel between two SRAMs' halos
+proc in_channel {x} {
+    foreach span $::macro_keepouts {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Find the row nearest a centre where the whole group fits on free sites, clear of taps, macros and
@@ -73,7 +85,8 @@ foreach {unit prefixes} $spare_units {
         error "no registers start with $prefixes"
     }
     lassign $centre x y
-    if {$y > $band_low && $y < $band_high} {
+    set keep_in_channel [expr {[info exists spare_units_in_channels] && [in_channel $x]}]
+    if {$y > $band_low && $y < $band_high && !$keep_in_channel} {
         set y [expr {$y - $band_low < $band_high - $y ? $band_low - $dbu : $band_high + $dbu}]
     }
     lappend centres [list $x $y]

@@ -67,3 +67,20 @@ mynah_ntx_revb_1200,setup_slack_ns,0.047191
 mynah_ntx_revb_1200,synth_cells,62600
 mynah_ntx_revb_1200,timed_endpoints,72928
 mynah_ntx_revb_1200,wire_length_um,971160
+mynah_ntx_s8,bench_cycles_per_message,2
+mynah_ntx_s8,bench_uncontended_commit_latency_cycles,8
+mynah_ntx_s8,bench_workload_end_ns,2481.1
+mynah_ntx_s8,bench_workload_start_ns,299.5
+mynah_ntx_s8,cell_area_um2,12574.5
+mynah_ntx_s8,core_area_um2,37160
+mynah_ntx_s8,die_area_um2,38255.9
+mynah_ntx_s8,excepted_endpoints,36
+mynah_ntx_s8,exceptions,7
+mynah_ntx_s8,hold_slack_ns,0.015027
+mynah_ntx_s8,max_delays_ns,0.909
+mynah_ntx_s8,period_ns,0.909
+mynah_ntx_s8,power_mw,86.2367
+mynah_ntx_s8,setup_slack_ns,0.030356
+mynah_ntx_s8,synth_cells,66091
+mynah_ntx_s8,timed_endpoints,75808
+mynah_ntx_s8,wire_length_um,949189
