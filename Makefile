@@ -389,11 +389,13 @@ s8-%: $(S8_STAMP)
 	$(S8_MAKE) $*
 
 # Compare a metal-only change's GDS with its base's layer by layer, and fail where a cell or a layer
-# below the metal differs
+# below the metal differs, then its nets' wiring, and fail where a net outside the change was rewired
 .PHONY: metal-layers
 metal-layers: $(GDS_FILE)
 	$(PYTHON) checks/layer_diff.py $(METAL_ECO_BASE:.odb=.gds) $(GDS_FILE) --layers $(ASAP7_DIR)/KLayout/asap7.lyp \
 	  --metal-only --report $(FINAL_DIR)/layers.rpt
+	$(PYTHON) checks/net_layer_diff.py $(METAL_ECO_BASE:.odb=.def) $(FINAL_DIR)/$(DESIGN).def \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --held --report $(FINAL_DIR)/nets.rpt
 
 # Timing, limits and clocks alone, for a look between layouts
 SIGNOFF_QUICK_OUT ?= $(BUILD)/signoff/quick

@@ -28,23 +28,94 @@ proc base_layers {} {
     return $cells
 }
 
-set_thread_count $route_thread_count
 set base [base_layers]
 
-# Make the change inside an incremental global route, so that only the nets whose pins it changes
-# lose their wires. The change script lists them in eco_nets and the spares it takes in eco_spares.
+# note each net's pins, to find those that lose one
+set start_pins {}
+foreach net [$block getNets] {
+    dict set start_pins $net [$net getITerms]
+}
+
+# Make the change. The change script lists the nets whose pins it changes in eco_nets and the spares it
+# takes in eco_spares. A net that only gains pins keeps its wires, and the router adds a branch to them.
+# A net that loses a pin loses its wires, which would still run to that pin.
 set eco_nets {}
 set eco_spares {}
-global_route -start_incremental
 source $::env(METAL_ECO_CHANGE)
-foreach net [lsort -unique $eco_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set eco_nets [lsort -unique $eco_nets]
+set changed_nets {}
+set cut_nets 0
+foreach net $eco_nets {
+    dict set changed_nets $net 1
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    foreach iterm [dict get $start_pins $net] {
+        if {$iterm ni $pins} {
+            odb::dbWire_destroy [$net getWire]
+            incr cut_nets
+            break
+        }
     }
 }
-global_route -end_incremental
-detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_time_limit $route_time_limit -verbose 1
-global_connect
+
+# Hold every other routed net as a special net whose special wires copy its wires. The routers treat
+# special wires as fixed, so they route the change around these nets and never move them. Each net's
+# own wire is set aside and comes back after the route.
+set held {}
+set held_shapes 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets $net] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr held_shapes
+    }
+    $wire detach
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+        $iterm setSpecial
+    }
+    lappend held $net $wire
+}
+puts "Metal change: [expr {[llength $held] / 2}] nets held with $held_shapes shapes, $cut_nets nets cut"
+
+# Route the change's nets. The global route gives the new nets guides on M2 and M3 alone. The detailed
+# router keeps the flow's top layer, because it routes anew every net with wire above its top layer, and
+# the nets that only gain a pin keep their wires up to M7.
+set_thread_count $route_thread_count
+set_routing_layers -signal M2-M3
+global_route -verbose
+detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_time_limit $route_time_limit \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_thread_count $thread_count
+
+# give the held nets their own wires back
+foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+        $iterm clearSpecial
+    }
+    $wire attach $net
+}
 
 # Hold the base layers to the start's
 set changed [dict keys [dict filter [base_layers] script {name cell} {
@@ -53,7 +124,8 @@ set changed [dict keys [dict filter [base_layers] script {name cell} {
 if {[llength $changed] || [dict size [base_layers]] != [dict size $base]} {
     error "the change moved, resized, added or removed cells: [lrange $changed 0 9]"
 }
-puts "Metal change: [llength [lsort -unique $eco_nets]] nets rewired on [llength $eco_spares] spare cells, base layers kept"
+puts "Metal change: [llength $eco_nets] nets rewired on [llength $eco_spares] spare cells, other nets held,\
+    base layers kept"
 
 set channel [open [file join $stage_dir spares_used.txt] w]
 puts $channel [join [lsort [lmap inst $eco_spares {$inst getName}]] \n]

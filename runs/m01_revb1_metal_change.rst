@@ -80,16 +80,19 @@ no cell instance and nothing on M8, M9, V7 or V8:
 ::
 
     19/0    M1 drawing                 67 shapes gone       76 new
-    20/0    M2 drawing               2903 shapes gone     2985 new
+    20/0    M2 drawing                270 shapes gone      352 new
     21/0    V1 drawing                 67 shapes gone       76 new
     25/0    V2 drawing                 78 shapes gone      126 new
-    30/0    M3 drawing                573 shapes gone      698 new
+    30/0    M3 drawing                188 shapes gone      313 new
     ...
     70/0    M7 drawing                  3 shapes gone       15 new
     13 of 40 layers differ
     layers below the metal that differ: none
 
-The M1 shapes are the lower plates of the new and removed V1 vias. The
+The M2 and M3 lines are those of the same layout's comparison in run m02.
+This record first gave 2,903 and 2,985 M2 shapes and 573 and 698 M3 shapes,
+which no comparison of this layout reproduces. The M1 shapes are the lower
+plates of the new and removed V1 vias. The
 router moves wires of nets beside the changed ones, which is why every
 routing layer changed. Holding the other nets as special wires while the
 changed nets are routed could keep some layers, and that was not tried, so

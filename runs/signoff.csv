@@ -46,10 +46,10 @@ mynah_ntx_revb1,hold_slack_ns,0.015157
 mynah_ntx_revb1,max_delays_ns,0.909
 mynah_ntx_revb1,period_ns,0.909
 mynah_ntx_revb1,power_mw,85.25
-mynah_ntx_revb1,setup_slack_ns,0.065162
+mynah_ntx_revb1,setup_slack_ns,0.065094
 mynah_ntx_revb1,synth_cells,62575
 mynah_ntx_revb1,timed_endpoints,72528
-mynah_ntx_revb1,wire_length_um,962671
+mynah_ntx_revb1,wire_length_um,962670
 mynah_ntx_revb_1200,bench_cycles_per_message,2
 mynah_ntx_revb_1200,bench_uncontended_commit_latency_cycles,8
 mynah_ntx_revb_1200,bench_workload_end_ns,2273.7
