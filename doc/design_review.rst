@@ -5,7 +5,8 @@ Each row is a fault that a review showed with a concrete failing case (R1 to
 R11 in the plan, C1 to C5 in later changes to the slot protocol, C6 to C8
 from the protocol models and the design's own runs, B1 to B5 in the rev B
 change, G1 and G2 in the 1.2 GHz grade, S1 to S6 in rev B's spare cells
-and rev B1's metal change), with its fix and the run that covers it.
+and rev B1's metal change, D1 to D5 in the 8-slot derivative), with its fix
+and the run that covers it.
 
 The rev B change had its own review of the specification and the interface
 alone. It worked the CRC through bit and byte order, the initial and final
@@ -32,6 +33,16 @@ change), placed the units' registers from that layout's DEF, and recomputed
 the group's size, the area and the largest distance. Those cases held. The
 faults it showed are rows S1 to S6, and the plan in the specification is the
 one after them.
+
+The 8-slot derivative's plan had its own review of the requirements and the
+plan, with the derivative's RTL and the first synthesis and trial placement
+of run d01 at hand, before its layout work. It checked ``PARAMS`` (0x40E8),
+the slot error rule at 8 slots, the buffer map (all 64 rows of the 16 SRAMs
+in use), the register and chain counts, the pin pitch in each core's
+sixteenth, the channel width, the grid's reach, the clock slew and the cells
+ceiling, and found the port to tracker and commit queue paths in line with
+rev B's at the same stages. Those cases held. The faults it showed are rows
+D1 to D5.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +357,52 @@ one after them.
        fixed there before legalization.
      - floorplan check of every group's cells and distances on the final
        layout
+   * - D1
+     - The derivative's outline is no longer 5:1. At rev A's width and
+       about 333 rows the core is 4.62:1, and the floorplan check's items
+       "outline: 5:1" and "frozen rows x sites" (308 x 7,700) fail on it.
+       Keeping rev A's 308 rows would put the worst cut at 98% of the usable
+       M4 and 97% of the usable M6 tracks.
+     - serious
+     - The derivative's cluster fixes the width and gives the strip the
+       height it needs, so the ratio follows from the area. The check holds
+       the derivative to rev A's width and to its own derived outline (331
+       x 7,700) in place of the 5:1 item, and the specification states the
+       outline and its derivation.
+     - run d01 (derivation), floorplan check items "rev A's width" and
+       "frozen rows x sites" on every derivative layout
+   * - D2
+     - Spare rows placed at fractions of the taller bands leave a channel
+       site 36.9 um from a group, over the 36 um reach, because the south row
+       and the lower north row move 47.8 um apart (45.5 um in rev B).
+     - moderate
+     - The rows keep rev B's distances from the macro band: 4.14 um below its
+       halo, 11.2 um above it, and 11.16 um below the core's upper edge.
+     - floorplan check item "every site within 36 um of a group" on the
+       derivative's layouts
+   * - D3
+     - The pre-trial size estimate scaled the cell area by a ratio that
+       included the macros (1.038 in place of 1.053), so it gave 333 rows
+       where the same estimate gives 336.
+     - minor
+     - The outline comes from the routed trial's measured area, not from
+       the estimate.
+     - run d01
+   * - D4
+     - The plan said that all the extra height goes to the north band, while
+       the floorplan places the macro row by the bands' areas, which puts
+       it at 12.96 um rather than 11.88 um at about 333 rows.
+     - minor
+     - The band's rule is the one of rev A (even density by the bands'
+       areas). The specification gives the macro row that it yields at 331
+       rows (14.04 um) and the spare rows follow from it.
+     - floorplan report of the derivative's layouts
+   * - D5
+     - The routing section quoted the first plan's 1,746 wires at the worst
+       cut where the trial's global route measured 2,544, and counted wires
+       for two more slots that the tracker's interface to the egress does
+       not have.
+     - minor
+     - The specification's derivative section gives the measured cut and
+       says that the slot count adds no wire across it.
+     - run d01 global route report

@@ -350,3 +350,42 @@ the change. Its outline, pins, macro placement and grid are rev A's, as for
 rev B. To replace rev B with rev B1, keep everything and swap in rev B1's
 netlist, Liberty, SPEF, SDCs and GDS. ``make views`` writes them into
 ``build/revb1/views/mynah_ntx/``.
+
+The 8-slot derivative
+---------------------
+
+The 8-slot derivative is rev B1 for a processor that keeps eight messages in
+flight per core. ``SLOTS_PER_CORE`` is 8, so ``PARAMS`` reads 0x40E8, and a
+core may use slots 0 to 7. ``ID``, the mesh side, the credits (14), latency
+and throughput are rev B1's, so keep a mesh stop with a loop of 7 on it.
+
+Its cluster has today's width and core port positions and gives the strip
+the height that it needs. The derivative's abstract is 417.96 x 91.53 um
+(core 415.80 x 89.37 um, 331 rows), 6.21 um taller than rev A's.
+
+.. list-table:: Derivative's abstract against rev A's
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Rev A, rev B, the grade, rev B1
+     - 8-slot derivative
+   * - Die
+     - 417.96 x 85.32 um
+     - 417.96 x 91.53 um
+   * - North pins (``core_*``, 1,248 on M5)
+     - on the die's upper edge
+     - the same names, x positions, layer and shapes, each 6.21 um higher
+   * - South pins (361 on M5)
+     - on the die's lower edge
+     - unchanged
+   * - Supply pins
+     - M9 straps at the pair pitch
+     - the same straps at the same x, running the taller core's height
+
+The project's pin check (``make s8-pin-match``) holds every pin of the
+derivative's abstract to rev A's, with the north pins lifted by exactly the
+height difference. In the chip's floorplan, move the mesh row 6.21 um
+further from the cores, or the cores 6.21 um further from the mesh, and keep
+every other connection as for rev B1. ``make views`` writes the derivative's
+views into ``build/s8/views/mynah_ntx/``.

@@ -1119,13 +1119,17 @@ A change on rev B's base goes in four steps.
    finds the changed registers, their data nets and the nets that it reads
    by query, and takes the cells from the nearest group that has them. It
    adds, removes, moves and resizes no cell.
-3. Route. Route the changed nets incrementally, with the filler in place, in
-   a stage of its own on rev B's final database. Mend any timing that the
-   change breaks with spare buffers and wiring only.
+3. Route. Route the changed nets, with the filler in place, in a stage of
+   its own on rev B's final database, with every other net held as special
+   wires, so that the router moves no wire of another net. A changed net
+   that only gains pins keeps its wires, and one that loses a pin is routed
+   anew. Mend any timing that the change breaks with spare buffers and
+   wiring only.
 4. Check. Sign off the result whole, with its frozen table holding the base
    layers, the outline, the pins and the grid above M7 to rev B's, prove the
    netlist equal to the new RTL's, and compare the GDS with rev B's layer by
-   layer to count the masks that change.
+   layer to count the masks that change, and the nets' wiring layer by
+   layer, which must show no net outside the change wired anew.
 
 If the nearby groups lack a function that a change needs, the spare plan is
 wrong, and the fix is a new base, so a new layout of rev B.
@@ -1148,6 +1152,24 @@ Two registers change their next state:
   The response header register captures status and address in the same
   cycle, so its data nets carry them. The change is two NOR2, one NAND2, two
   inverters and one AOI21.
+
+The second term holds for every value of the nets that it reads, not only in
+reachable states. The header's status and address data nets are both driven
+by the configuration unit's response logic from the same packet address net
+(``packet_address``): the address bits are that net, and the status is DONE
+only where the same net decodes to a known register (``known``) and the
+opcode is a read or a write. No value of the registers and inputs behind
+that logic gives DONE with another address, so the identity is one of the
+logic itself, with no assumption on the state. Sign-off's equivalence check
+shows it, because it compares the next state of every register with each
+register and input of the cone free, and it passed for rev B1's final
+netlist against rev B1's synthesized one (runs m01 and m02, 6 of 6 items).
+An identity that needed an unreachable state would fail there.
+
+The change rewires 18 nets on 8 spare cells and changes 11 of the 40 GDS
+layers, M1 to M6 and V1 to V5, with V6 and M7 and everything above them
+rev B's (run m03). Routed without holding the other nets, the router also
+moved 20 nets beside the change, and the change cost 13 layers (run m01).
 
 1.2 GHz grade
 -------------
@@ -1289,6 +1311,195 @@ grows with the clock. Rev B read 0.90% of static drop on VDD at 1.1 GHz
 against the block's 1% share, and the faster clock alone would take that
 to 0.98%, so the drop was read on the first routed layout of the grade
 before its whole sign-off. It read 0.83% on VDD and 0.94% on VSS (run g02).
+
+8-slot derivative
+-----------------
+
+The 8-slot derivative is rev B1 for a processor that keeps eight messages in
+flight per core. ``SLOTS_PER_CORE`` is 8, so every row of the 16 SRAMs is in
+use (64 rows of 16 words, 1,024 words). Slots 6 and 7 of every core are
+valid slots, and since the slot field has three bits, a slot at or above
+``SLOTS_PER_CORE`` can't be encoded and that error can't occur. ``PARAMS``
+reads 0x40E8 and ``ID`` reads rev B's value. Everything else is rev B1's:
+the CRC-32C, 14 mesh credits, the latency of at most 9 cycles and 2.00
+cycles a message with all 16 ports busy at a credit loop of 7.
+
+The RTL is rev B1's with the patches in ``eco/s8`` on top, which set the
+parameter in the top module, and the testbench is rev B1's with its own
+patch there. Its layout settings are in ``flow/s8.tcl``, read after rev B's,
+and its floorplan is its own, in rev A's width. You build any target for it
+as ``make s8-TARGET``, in ``build/s8``.
+
+.. list-table:: What differs from rev B1
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Rev B1
+     - Derivative
+   * - ``SLOTS_PER_CORE``, ``PARAMS``
+     - 6, 0x40E6
+     - 8, 0x40E8
+   * - Cells at synthesis, registers
+     - 62,575, 13,778
+     - 66,091, 14,434
+   * - Core outline
+     - 308 rows x 7,700 sites, 415.80 x 83.16 um
+     - 331 rows x 7,700 sites, 415.80 x 89.37 um
+   * - Die
+     - 417.96 x 85.32 um
+     - 417.96 x 91.53 um
+   * - Macro row
+     - y = 9.72 um
+     - y = 14.04 um
+   * - Made by
+     - a metal change on rev B's base
+     - a layout of its own
+   * - Sign-off configuration
+     - ``[frozen]`` against rev B
+     - no ``[frozen]`` table, pins held to rev A's by the project's pin check
+
+Size
+~~~~
+
+The first synthesis at 8 slots gave 66,091 standard cells and 14,434
+registers, 3,516 cells (5.6%) and 656 registers more than rev B1 (run d01).
+The derivative's planned size is corrected to this count, about 66,100 at
+synthesis, and about 90,000 routed (89,820 in run d02). The two extra slots
+of each tracker cost the path from a port through the tracker's per-slot
+check into the commit queue's head 33 ps against ideal clocks (from +21.4
+to -11.4 ps), which the layout's repair took back, so no RTL change was
+needed.
+
+Outline
+~~~~~~~
+
+The derivative keeps rev A's width, so that each core's pins stay at rev A's
+positions. Its height is derived by the outline formula of the section
+"Outline" with W fixed, from the routed area of its own trial layout (run
+d01), which the floorplan stage had sized at 44% from the synthesized cell
+area::
+
+    H = (A_cells + A_taps + A_macros) / (0.44 x W)
+
+.. list-table:: Derivative outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Cells, taps and macros of the routed trial
+     - floorplan check of run d01
+     - 16,371.5 um2
+   * - Core width
+     - rev A's, 7,700 sites of 0.054 um
+     - 415.80 um
+   * - Core height
+     - 16,371.5 / (0.44 x 415.80), in rows of 0.27 um
+     - 89.49 um, 331 rows, 89.37 um
+   * - Die
+     - core and 1.08 um on each side
+     - 417.96 x 91.53 um
+   * - Utilization of run d02, routed
+     - floorplan check
+     - 44.3%
+
+The core is 23 rows (6.21 um) taller than rev A's and no longer 5:1. The
+floorplan check holds the derivative to rev A's width and to 331 rows in
+place of the 5:1 item.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage places the derivative's pins, macros and grid by rev
+A's rules, with the outline above.
+
+* Pins. The north pins keep rev A's x positions, names, layer (M5) and
+  shapes, on the die's upper edge, so each lies exactly 6.21 um higher than
+  in rev A. The south pins are rev A's. The project's pin check
+  (``make s8-pin-match``) compares the derivative's abstract with rev A's.
+* Macro band. The macro row is placed where the cell density of the bands
+  comes out even, as in rev A. At 331 rows that is y = 14.04 um, with the
+  band's halo from 12.96 to 43.12 um, a south band of 12.96 um and a north
+  band of 46.25 um. The channels stay 35.26 um wide.
+* Power grid. The M9 strap sets stand at the same places as in rev A (five
+  VDD and VSS sets for each macro pair) and run the core's full height, and
+  the macro grid over each SRAM is rev A's, so every rail reaches a strap as
+  far as in rev A.
+* Clock tree. The tree starts at the clock mux beside the south clock pins
+  and reaches 6.21 um further north. Run d02 has 1,131 clock buffers, 19.1
+  ps of spread at the slow corner, 47.0 ps of slew at most (typical corner),
+  and the SRAM clock pins 78.5 ps ahead of the registers.
+* Routing. The slot count adds no wire across a north-south cut, since the
+  tracker's interface to the egress does not depend on it. The trial's
+  global route (run d01, 305 rows) found 2,544 wires on 3,828 tracks at the
+  worst cut (66.5%), and the taller core has 8.5% more horizontal tracks.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries rev B's spare groups, 66 groups of 21 cells, 1,386
+cells and 157.8 um2. The three rows stand at rev B's distances from the
+macro band, 8.82 um (4.14 um below its halo), 54.32 um (11.2 um above it)
+and 78.21 um (11.16 um below the core's upper edge), at 13 + 26k um. The 18
+unit groups stand at the centre of each unit's registers, as in rev B, but
+where that centre lies in a channel of the macro band the group stays in the
+channel. In the first layout, with the rev B rule, the scheduler's centre
+lay in a channel 15 um from the band's edge and its group ended 16.9 um
+away, over the 16 um reach. In run d02 the farthest site lies 35.5 um from a
+group (in a channel), and the farthest unit centre 5.2 um. A one-gate fix to
+a per-slot rule in every tracker is now 128 gates, so the spares can't take
+it either.
+
+Closure
+~~~~~~~
+
+The derivative is closed with rev B's margins, 10 ps of setup and 15 ps of
+hold, since it carries spares, to the same limits as rev B1 but its cells
+ceiling (116,000). Its sign-off configuration includes the derivative's
+limits, compares the final netlist with its synthesized one and with its
+RTL, and runs rev B1's testbench with the derivative's patch. The project's
+own checks are rev B1's, with the pin check in place of the revision match.
+
+The derivative's testbench patch holds ``PARAMS`` to exactly 0x40E8, so that
+every run learns 8 slots. The workload and random runs keep all eight slots
+of every core committed at once, every slot of every core is committed,
+squashed and returned in the free and slots runs, and the slots run queues 8
+commits in a core in shuffled order before any word and checks that the
+messages leave in commit order. The errors run checks that slots 6 and 7
+count no error, and it checks the rule for slots above the count only where
+``PARAMS`` gives fewer than 8. Each new check was seen to fail on rev B1's
+RTL at 6 slots or on a broken expectation.
+
+.. list-table:: Derivative's figures (run d02)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Run d02
+   * - Setup at SS, func (sign-off)
+     - 10 ps in the flow, 0 at sign-off
+     - +24.0 ps (flow), +30.4 ps
+   * - Hold at FF, TT, SS (sign-off)
+     - 15 ps in the flow, 0 at sign-off
+     - +15.0, +23.6, +37.6 ps
+   * - SLVT share
+     - at most 28%
+     - 6.5% of 89,820 cells
+   * - Utilization, routed
+     - 44% +- 3
+     - 44.3%
+   * - Static IR drop, VDD and VSS
+     - block share 1%
+     - 0.70%, 0.87%
+   * - Power, sign-off workload
+     - none set
+     - 86.2 mW, 48.4 mW of it the SRAMs
+   * - Clock slew at TT, port skew
+     - 60 ps, 30 ps
+     - 37.5 ps, 27.2 ps
 
 Verification plan
 -----------------
@@ -1471,29 +1682,36 @@ Sign-off
 
 The installed ``signoff`` command is the sign-off. Its configurations are
 ``signoff/mynah_ntx.toml`` for rev A, ``signoff/mynah_ntx_revb.toml`` for
-rev B, ``signoff/mynah_ntx_revb_1200.toml`` for the 1.2 GHz grade and
-``signoff/mynah_ntx_revb1.toml`` for rev B1. Each includes the locked limits
-file of its own name, which holds the specification's limits and goals (rev
-B's, the grade's and rev B1's with a cells ceiling for their own size, and
-the grade's with the 833 ps period; rev B1's are rev B's). The rev B and
+rev B, ``signoff/mynah_ntx_revb_1200.toml`` for the 1.2 GHz grade,
+``signoff/mynah_ntx_revb1.toml`` for rev B1 and ``signoff/mynah_ntx_s8.toml``
+for the 8-slot derivative. Each includes the locked limits file of its own
+name, which holds the specification's limits and goals (rev B's, the
+grade's, rev B1's and the derivative's with a cells ceiling for their own
+size, and the grade's with the 833 ps period; rev B1's and the derivative's
+are rev B's otherwise). The rev B and
 grade configurations add a frozen table that holds their outline, ports, pin
 shapes and order, and the grid's wires on M8, M9 and the vias between M7 and
 M9, to rev A's final layout. Rev B1's frozen table holds the same to rev B's
 final layout, and its base layers too: every cell and its place, fill
 included. Rev B1's equivalence check compares its final netlist with rev B1's
-synthesized RTL. The grade's configuration gives
+synthesized RTL. The derivative's configuration has no frozen table,
+since its outline is its own, and the project's pin check holds its abstract
+to rev A's. The grade's configuration gives
 its modes ``CORE_PERIOD`` = 833. What is not met yet is listed with its
 figure in ``signoff/pending``.
 
 CI runs ``signoff run signoff/mynah_ntx.toml --only
 lock,design,bench,coverage,mutants``, and ``--only lock,design,bench`` on
-rev B's, the grade's and rev B1's configurations, the flow through placement of rev A
+rev B's, the grade's, rev B1's and the derivative's configurations, the flow
+through placement of rev A
 with the floorplan check, the equivalence check of the placed netlist, the
 scan shift simulation and the Vt census of the placed design, and ``signoff
 run --early`` on rev A's placed DEF and on the synthesized netlists of rev B,
-the grade and rev B1. ``make signoff`` rebuilds all four from a clean
-checkout to GDS and runs the command and the project's own checks for each,
-with the comparison of rev B1's GDS with rev B's for rev B1. A configuration is signed off when one such run gives ``SIGNOFF PASS``
+the grade, rev B1 and the derivative. ``make signoff`` rebuilds all five
+from a clean checkout to GDS and runs the command and the project's own
+checks for each, with the comparison of rev B1's GDS and nets with rev B's
+for rev B1 and the pin check for the derivative. A configuration is signed
+off when one such run gives ``SIGNOFF PASS``
 for it and the project's own checks pass.
 
 .. list-table:: Targets and where they are checked
@@ -1533,17 +1751,26 @@ for it and the project's own checks pass.
      - threshold voltage census script
    * - Utilization, aspect ratio, pin sides, macro orientation, keep-outs,
        chains, routing layers
-     - 44% (rev A), 48% (rev B and the grade), +- 3 points, 5:1, as in
+     - 44% (rev A and the derivative), 48% (rev B and the grade), +- 3
+       points, 5:1 (the derivative: rev A's width and 331 rows), as in
        "Floorplan"
      - floorplan check script, in CI
    * - Spare cells of rev B: count of each kind, inputs tied, no spare on
        a function net, every site within 36 um and every unit within 16 um
        of a group
      - the plan in "Spare cells"
-     - floorplan check script, in the targets check of rev B and rev B1
+     - floorplan check script, in the targets check of rev B, rev B1 and
+       the derivative
    * - Rev B1 changes nothing below the metal and no cell
      - exact
      - sign-off frozen check of rev B1 (base layers), GDS layer comparison
+   * - Rev B1 rewires no net outside its change
+     - exact
+     - net comparison by layer (``checks/net_layer_diff.py --held``)
+   * - The derivative's pins equal rev A's, the north pins lifted by the
+       height difference
+     - exact
+     - pin check script, in ``make views`` and the derivative's sign-off
    * - Scan chains shift
      - every chain
      - scan shift simulation
@@ -1584,3 +1811,11 @@ Revisions
        those of release 1.1. A clean checkout of commit ``f119b31``
        rebuilt all four layouts byte for byte and signed off all four with
        the release bars (runs r12, b06, g05 and m02).
+   * - 1.3
+     - The 8-slot derivative, rev B1 with ``SLOTS_PER_CORE`` = 8 in an
+       outline of its own at rev A's width, 331 rows (layout of run d02),
+       and rev B1 made again with every other net held, which changes 11
+       masks in place of 13 (run m03), with the hand-off views of both. Rev
+       A, rev B and the grade are those of release 1.2. Its release run,
+       one ``make signoff`` with the release bars from a clean checkout, is
+       still to be made.

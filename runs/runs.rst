@@ -350,6 +350,36 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 12,099
      - `release 1.2 <release_1_2.rst>`_
+   * - d01
+     - trial layout of the 8-slot derivative, 305 rows at rev A's width, to the final database; outline derived from it (331 rows)
+     - 66,091 synth, 89,592 final
+     - +18.6 (flow, func SS)
+     - 0
+     - +16.0 (flow, FF)
+     - 5,806 at the placement's global route, 0 after the repair
+     - 0 router
+     - 11,244 placed
+     - `d01: the 8-slot derivative's trial layout and outline <d01_s8_trial_outline.rst>`_
+   * - d02
+     - first closed layout of the 8-slot derivative, 331 rows; sign-off passed every check but DRC and LVS, which had no GDS at the start and passed in a run of their own; own checks and pin check pass; figures recorded
+     - 66,091 synth, 89,820 final
+     - +30.4 (sign-off, func SS)
+     - 0
+     - +15.0 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,575
+     - `d02: the 8-slot derivative's first closed layout <d02_s8_first_layout.rst>`_
+   * - m03
+     - rev B1's metal change with every other net held: 18 nets rewired, 11 masks (13 in m01); SIGNOFF PASS, 29 checks, frozen with 18 nets rerouted; own checks, net and layer comparisons pass; figures recorded
+     - 62,575 synth, 86,214 final
+     - +65.1 (sign-off, func SS)
+     - 0
+     - +15.2 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,099
+     - `m03: rev B1 with every other net held <m03_revb1_held_nets.rst>`_
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares
 with, a set for each revision. It is written by ``signoff run CONFIG
@@ -357,5 +387,6 @@ with, a set for each revision. It is written by ``signoff run CONFIG
 SIGNOFF_FLAGS=--record``), rev B's by run b01's whole sign-off
 (``signoff run signoff/mynah_ntx_revb.toml --record``), and the grade's by
 run g02's (``signoff run signoff/mynah_ntx_revb_1200.toml --record``).
-Rev B's set is now run b05's and rev B1's run m01's, each
-written by ``signoff run CONFIG --record`` on that layout.
+Rev B's set is now run b05's, rev B1's run m03's and the 8-slot
+derivative's run d02's, each written by ``signoff run CONFIG --record`` on
+that layout.
