@@ -52,6 +52,16 @@ $(call formal_run,grade_m27_any_store,formal/port.sby,control_equal,grade_m27)
 FORMAL_GRADE_MUTANT_RUNS := grade_m17 grade_m17_bit1 grade_m29 grade_m29_load grade_m93 grade_m93_short grade_m27 \
   grade_m27_any_store
 
+# The same surviving mutants with eight slots a core, as in the 8-slot derivative, whose port is rev A's. The
+# copies are rev A's runs'.
+$(call formal_run,s8_m16,formal/port.sby,pass,m16)
+$(call formal_run,s8_m16_bit1,formal/port.sby,control_equal,m16_bit1)
+$(call formal_run,s8_m93,formal/port.sby,pass,m93)
+$(call formal_run,s8_m93_short,formal/port.sby,control_equal,m93)
+$(call formal_run,s8_m26,formal/port.sby,pass,m26)
+
+FORMAL_S8_RUNS := s8_m16 s8_m16_bit1 s8_m93 s8_m93_short s8_m26
+
 # The CRC step by linearity, in the simulator. The proof must end with no vector differing, and the run
 # with +any_words must report differences on crc_equal.
 $(call formal_run,grade_crc_linear,,pass)
@@ -62,7 +72,7 @@ formal_args_grade_crc_linear_any_words := +any_words
 FORMAL_LINEAR_RUNS := grade_crc_linear grade_crc_linear_any_words
 
 FORMAL_RUNS := m16 m16_bit1 m28 m28_load m93 m93_short m26 m26_any_store m18_any_store $(FORMAL_GRADE_RUNS) \
-  $(FORMAL_GRADE_MUTANT_RUNS) $(FORMAL_LINEAR_RUNS)
+  $(FORMAL_GRADE_MUTANT_RUNS) $(FORMAL_LINEAR_RUNS) $(FORMAL_S8_RUNS)
 
 FORMAL_SOURCES := formal/core_rules.sv formal/formal.mk formal/mutate.py formal/port.sby formal/port_copy.svh \
   formal/port_miter.sv formal/tracker.sby formal/tracker_miter.sv rtl/ntx_port.sv rtl/ntx_slot_tracker.sv

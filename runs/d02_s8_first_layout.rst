@@ -119,8 +119,10 @@ as in rev B1 (``configuration.drops`` and 65 more). The surviving mutants
 are the faults that survive in rev B1 (``credits_owed[2]`` in a port,
 ``squashed[2]`` in a tracker, ``candidate[0]`` in a port, and the reset
 synchronizer's second stage among the control mutants), under other numbers.
-The proofs of ``make formal`` cover them on rev A's RTL at 6 slots and were
-not run again at 8 slots.
+``make formal`` now proves the three port mutants again with 8 slots (runs
+``s8_m16``, ``s8_m93`` and ``s8_m26``, with the nearby mutants failing at the
+same steps as at 6), and the tracker's mutant rests on rev A's argument by
+hand, as before.
 
 The project's own checks passed on d02: the scan shift through 16 chains of
 902 flip-flops (14,432), reset from X on the RTL, the synthesized and the
