@@ -1455,6 +1455,8 @@ it either.
 Closure
 ~~~~~~~
 
+Run d02 is the derivative's first closed layout, and ``make
+s8-signoff-level`` gave it ``SIGNOFF PASS`` with every own check (run d03).
 The derivative is closed with rev B's margins, 10 ps of setup and 15 ps of
 hold, since it carries spares, to the same limits as rev B1 but its cells
 ceiling (116,000). Its sign-off configuration includes the derivative's

@@ -79,9 +79,20 @@ Every other check passed. The two ran on the GDS of the same layout with
             note: the deck ran on 84 of the die's 420 windows; --seed draws others
 
 So every check of sign-off passed on d02's layout, but in two runs, not
-one. The derivative is signed off only by a whole run that gives ``SIGNOFF
-PASS``, which ``make s8-signoff-level`` and ``make signoff`` make after the
-GDS.
+one. Run d03 is the whole sign-off of the same layout in one run, ``make
+s8-signoff-level`` (69 minutes), with its record check against d02's
+figures and every own check::
+
+    PASS  drc          3 of 3 items passed, 1309 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mynah_ntx_s8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    targets: PASSED, 8 rows
+    pin_match: PASSED, 1609 signal and 2 supply pins match, north pins lifted by 6.21 um
+
+The scan shift, reset from X (three times) and Vt census passed in the same
+run. The equivalence tool also proved the derivative's placed netlist (33 s)
+and its final netlist (39 s) equal to its RTL (``make s8-eq``, and the same
+with the final netlist).
 
 .. list-table::
    :header-rows: 1

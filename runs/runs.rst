@@ -370,6 +370,16 @@ macros. The records beside this table give the cause and the fix.
      - 0 router, 0 deck
      - 12,575
      - `d02: the 8-slot derivative's first closed layout <d02_s8_first_layout.rst>`_
+   * - d03
+     - the 8-slot derivative, same run d02 layout: make s8-signoff-level, SIGNOFF PASS, 29 checks, record against d02 included; own checks and pin check pass
+     - 66,091 synth, 89,820 final
+     - +30.4 (sign-off, func SS)
+     - 0
+     - +15.0 (sign-off, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 12,575
+     - `d02: the 8-slot derivative's first closed layout <d02_s8_first_layout.rst>`_
    * - m03
      - rev B1's metal change with every other net held: 18 nets rewired, 11 masks (13 in m01); SIGNOFF PASS, 29 checks, frozen with 18 nets rerouted; own checks, net and layer comparisons pass; figures recorded
      - 62,575 synth, 86,214 final
