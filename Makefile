@@ -220,6 +220,24 @@ signoff-level: $(GDS_FILE) $(FINAL_OUTPUTS) $(SYNTH_NETLIST)
 	for check in $(SIGNOFF_CHECKS); do echo "Running $$check"; $(MAKE) $$check || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED for $(SIGNOFF_CONFIG)"; fi; exit $$status
 
+# Patched sources of a revision: a copy of rtl/ and tb/ with its patches applied, redone when the
+# content of either or of a patch changes.
+# $(1): target prefix, $(2): source folder, $(3): patches
+define patched_sources
+$(2)/inputs.sha256: FORCE
+	$$(call write_digest,$$(sort $$(wildcard rtl/*.sv tb/*.sv)) $(3),)
+
+$(2)/applied: $(2)/inputs.sha256
+	@rm -rf $(2)/rtl $(2)/tb
+	@cp -r rtl tb $(2)/
+	@for patch in $(3); do echo "Applying $$$$patch"; \
+	  patch -s -d $(2) -p1 --no-backup-if-mismatch < $$$$patch || { echo "$$$$patch does not apply"; exit 1; }; done
+	@touch $$@
+
+.PHONY: $(1)-sources
+$(1)-sources: $(2)/applied
+endef
+
 # Rev B, the CRC drop: the patches in eco/revb apply to a copy of the RTL and the testbench, and its layout
 # starts from rev A's floorplan database. Any target of this Makefile runs for rev B as revb-TARGET, in a
 # make of its own with rev B's folders, netlist and configuration.
@@ -229,18 +247,7 @@ REVB_SRC := $(REVB_BUILD)/src
 REVB_PATCHES := $(sort $(wildcard eco/revb/*.patch))
 REVB_STAMP := $(REVB_SRC)/applied
 
-$(REVB_SRC)/inputs.sha256: FORCE
-	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(REVB_PATCHES),)
-
-$(REVB_STAMP): $(REVB_SRC)/inputs.sha256
-	@rm -rf $(REVB_SRC)/rtl $(REVB_SRC)/tb
-	@cp -r rtl tb $(REVB_SRC)/
-	@for patch in $(REVB_PATCHES); do echo "Applying $$patch"; \
-	  patch -s -d $(REVB_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	@touch $@
-
-.PHONY: revb-sources
-revb-sources: $(REVB_STAMP)
+$(eval $(call patched_sources,revb,$(REVB_SRC),$(REVB_PATCHES)))
 
 # Rev B's own layout settings, read last: its spare cells and its repair margins. Rev A and the grade
 # don't read them.
@@ -271,18 +278,7 @@ REVB1200_SRC := $(REVB1200_BUILD)/src
 REVB1200_PATCHES := $(REVB_PATCHES) $(sort $(wildcard eco/revb1200/*.patch))
 REVB1200_STAMP := $(REVB1200_SRC)/applied
 
-$(REVB1200_SRC)/inputs.sha256: FORCE
-	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(REVB1200_PATCHES),)
-
-$(REVB1200_STAMP): $(REVB1200_SRC)/inputs.sha256
-	@rm -rf $(REVB1200_SRC)/rtl $(REVB1200_SRC)/tb
-	@cp -r rtl tb $(REVB1200_SRC)/
-	@for patch in $(REVB1200_PATCHES); do echo "Applying $$patch"; \
-	  patch -s -d $(REVB1200_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	@touch $@
-
-.PHONY: revb1200-sources
-revb1200-sources: $(REVB1200_STAMP)
+$(eval $(call patched_sources,revb1200,$(REVB1200_SRC),$(REVB1200_PATCHES)))
 
 REVB1200_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB1200_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) \
     RTL_DIR=$(REVB1200_SRC)/rtl SYNTH_DIR=$(REVB1200_BUILD)/synth CORE_PERIOD=833 FLOW_GRADE=flow/grade_1200.tcl \
@@ -308,18 +304,7 @@ REVB1_SRC := $(REVB1_BUILD)/src
 REVB1_PATCHES := $(REVB_PATCHES) $(sort $(wildcard eco/revb1/*.patch))
 REVB1_STAMP := $(REVB1_SRC)/applied
 
-$(REVB1_SRC)/inputs.sha256: FORCE
-	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(REVB1_PATCHES),)
-
-$(REVB1_STAMP): $(REVB1_SRC)/inputs.sha256
-	@rm -rf $(REVB1_SRC)/rtl $(REVB1_SRC)/tb
-	@cp -r rtl tb $(REVB1_SRC)/
-	@for patch in $(REVB1_PATCHES); do echo "Applying $$patch"; \
-	  patch -s -d $(REVB1_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	@touch $@
-
-.PHONY: revb1-sources
-revb1-sources: $(REVB1_STAMP)
+$(eval $(call patched_sources,revb1,$(REVB1_SRC),$(REVB1_PATCHES)))
 
 REVB1_MAKE = $(MAKE) --no-print-directory BUILD=$(REVB1_BUILD) REVA_BUILD=$(REVA_BUILD) REVB_BUILD=$(REVB_BUILD) \
     RTL_DIR=$(REVB1_SRC)/rtl SYNTH_DIR=$(REVB1_BUILD)/synth FLOW_GRADE=$(REVB_SETTINGS) \
@@ -357,18 +342,7 @@ S8_SRC := $(S8_BUILD)/src
 S8_PATCHES := $(REVB1_PATCHES) $(sort $(wildcard eco/s8/*.patch))
 S8_STAMP := $(S8_SRC)/applied
 
-$(S8_SRC)/inputs.sha256: FORCE
-	$(call write_digest,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(S8_PATCHES),)
-
-$(S8_STAMP): $(S8_SRC)/inputs.sha256
-	@rm -rf $(S8_SRC)/rtl $(S8_SRC)/tb
-	@cp -r rtl tb $(S8_SRC)/
-	@for patch in $(S8_PATCHES); do echo "Applying $$patch"; \
-	  patch -s -d $(S8_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	@touch $@
-
-.PHONY: s8-sources
-s8-sources: $(S8_STAMP)
+$(eval $(call patched_sources,s8,$(S8_SRC),$(S8_PATCHES)))
 
 S8_SETTINGS := flow/s8.tcl
 
