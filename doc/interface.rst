@@ -9,12 +9,16 @@ cycle by cycle, except where the page says that the order is free.
 
 All signals are synchronous to the rising edge of ``clk_core`` unless stated
 otherwise. Every output is driven from a flip-flop, and every input is
-captured in a flip-flop at the pin. In rev A and rev B, ``core_op``,
-``core_slot`` and ``core_word`` also reach a second register of their port
-through about 190 ps of decode and select logic, which lets a store at an
-idle port issue in the next cycle. In the 1.2 GHz grade the port's input
-register takes them through the decode of the store's bank (about 100 ps), and
-no other register reads them. The port budgets hold either way.
+captured in a flip-flop at the pin. Two groups of inputs also reach other
+registers through logic. In rev A and rev B, ``core_op``, ``core_slot`` and
+``core_word`` also reach a second register of their port through about
+190 ps of decode and select logic, which lets a store at an idle port issue
+in the next cycle. In the 1.2 GHz grade the port's input register takes them
+through the decode of the store's bank (about 100 ps), and no other register
+reads them. In every configuration, ``cfg_valid`` and ``cfg_data[31:30]``
+also reach ``cfg_ready`` and the configuration unit's beat and packet state
+registers through its beat and last-beat gates, so that ``cfg_ready`` is low
+in the cycle after a packet's last beat. The port budgets hold either way.
 
 Parameters
 ----------
@@ -164,8 +168,13 @@ the mesh stop.
 
 A squash of a FREE slot is returned as well. Both returns owed for one slot
 are delivered, as two pulses. Returns are delivered one a cycle in each core,
-in round-robin order over the slots, so a return can be late by up to
-2 x ``SLOTS_PER_CORE`` - 1 cycles while others wait.
+in round-robin order over the slots. A return is on the pins at most
+2 x ``SLOTS_PER_CORE`` - 1 cycles after the head flit of its message. A
+squash's return, and a dropped message's, are on the pins at most
+2 x ``SLOTS_PER_CORE`` cycles after the last of these that applies: the
+squash's credit pulse, the head flit of the slot's message, and the departure
+of the core's previous message (its head flit, or its first return if it was
+dropped).
 
 A core that squashes slot s therefore holds it again after one return for
 the squash plus one for each of its commits of s that has not been returned.
@@ -207,6 +216,45 @@ returned as usual, and each adds one to the core's error count
 
 A dropped squash still owes its return, except a squash of a slot at or
 above ``SLOTS_PER_CORE``, which has no slot to return.
+
+Credit timing
+~~~~~~~~~~~~~
+
+Credits come back in the order of the port's stores, at most one a cycle. At
+an idle port, a store's credit pulse is on the pins 5 cycles after the store,
+or 4 cycles after it for a store with the reserved opcode, a store to a slot
+at or above ``SLOTS_PER_CORE`` and a write that the slot state drops. Behind
+other stores of its port a credit can come later. For a port whose writes
+meet no other port in a bank, these rules give the cycle of every credit
+pulse. Each store issues in cycle I, the first cycle that the first three
+rules allow:
+
+* A store issues no earlier than the cycle after it is on the pins, or two
+  cycles after it for a commit or a squash to a slot below
+  ``SLOTS_PER_CORE``, and no earlier than the cycle after the port's
+  previous store issued.
+* Such a commit or squash takes effect only after every earlier store of its
+  port has been stored or dropped, so it issues no earlier than the cycle
+  before the previous store's credit pulse.
+* A write to a slot below ``SLOTS_PER_CORE`` issues no earlier than three
+  cycles after the port's previous stored write to the same bank issued.
+  Word w of slot s of core c lies in bank
+  (c + 4 x (s div 2) + 8 x (s mod 2) + w) mod 16.
+* The credit pulse is on the pins in cycle I + 4 for a write that is
+  stored and in cycle I + 3 for any other store, or in the cycle after the
+  previous store's credit pulse if that is later.
+
+For example, four writes of one word back to back have their credit pulses
+5, 7, 9 and 11 cycles after their stores, and a write, a commit, a write to
+another bank and a squash back to back have theirs 5, 6, 7 and 8 cycles after
+theirs. A write waits while other ports win its bank, and every later store
+of its port waits with it. How long is free, as the order in which writes of
+different cores are stored is (`Port order and banks`_).
+
+A core may use a credit in the cycle after its pulse. With ``PORT_CREDITS``
+= 4 it therefore presents at most four stores back to back, and at most four
+in any six cycles while none of its stores has the reserved opcode, a slot at
+or above ``SLOTS_PER_CORE`` or is a write that the slot state drops.
 
 Mesh port
 ---------
@@ -302,15 +350,17 @@ Bits       Field      Meaning
 [15:0]     address    byte address of a 32-bit register
 =========  =========  =================================================
 
-After the last beat of a packet ``cfg_ready`` stays low until the packet's
-response has left on the mesh port, then rises again. Every packet is
-answered by exactly one configuration response, a message of length 2:
+``cfg_ready`` stays high between the two beats of a write, is low from the
+cycle after a packet's last beat, and is high again from the cycle after its
+response's tail flit. Every packet is answered by exactly one configuration
+response, a message of length 2:
 
 ======  ==============================================================
 Word    Contents
 ======  ==============================================================
 0       [15:0] address, [23:16] tag, [25:24] opcode, [27:26] status
-        (0 done, 1 unknown address, 2 reserved opcode), all else zero
+        (0 done, 1 unknown address, 2 reserved opcode at any address),
+        all else zero
 1       for a read, the register's value; for a write, its value after
         the write (zero with a non-zero status), in bits [31:0]
 2 to 7  zero
@@ -318,7 +368,12 @@ Word    Contents
 
 A packet with a reserved opcode is one beat long. A write to a read-only
 register changes nothing and has status 0. The scheduler takes a pending
-response at the next message boundary, ahead of the core messages.
+response ahead of the core messages. With two flit credits or more in the
+counter the response's head flit is on the pins 6 cycles after the packet's
+last beat moves, or 7 when a core message's head flit is on the pins 5
+cycles after it. With fewer credits it is the first message picked once two
+are back. In every case it is the first head flit on the pins from the sixth
+cycle after the last beat.
 
 Registers
 ---------
@@ -333,19 +388,25 @@ Address       Name                 Access  Meaning
 0x008         ``MSG_COUNT``        RW      core messages sent, wraps; a write sets it
 0x00C         ``DROP_COUNT``       RW      messages dropped by a squash, wraps; a write sets it
 0x040 + 4c    ``ERR_COUNT[c]``     RW      [15:0] error count of core c, holds at 0xFFFF;
-                                           a write sets it to the data's [15:0]
+                                           [31:16] zero; a write sets it to the
+                                           data's [15:0]
 ============  ===================  ======  ===================================================
 
 Any other address is unknown. The counters are zero after reset.
-``MSG_COUNT`` counts a message in the cycle its head flit leaves. Where a count changes in the cycle that a write sets it,
-the write wins.
+``MSG_COUNT`` counts a message in the cycle its head flit leaves. Where a
+count changes in the cycle that a write sets it, the write wins. A write
+whose data beat moves in cycle T sets the register at the end of cycle
+T + 1, so a head flit valid in cycle T + 1 is not counted, and later ones
+count on top of the written value.
 
 A read returns the register as it stands in the cycle after its beat moves.
 A read of ``MSG_COUNT`` whose beat moves in cycle T therefore counts every
 head flit that was valid on the mesh pins up to and including cycle T. The
 cycle in which an error or a squash drop is counted is not specified, so read
-``ERR_COUNT`` and ``DROP_COUNT`` once the stores that caused them have
-retired and their credits have returned.
+``ERR_COUNT`` once the credits of the stores that caused the errors have
+returned, and ``DROP_COUNT`` once the first return of the dropped slot has
+arrived. A read whose beat moves in the cycle of that credit pulse or return,
+or later, includes the count.
 
 Reset
 -----
@@ -376,8 +437,9 @@ would have that beat decoded as a new packet.
 Scan
 ----
 
-In ``shift`` mode ``scan_mode`` is 1, so ``clk_scan`` clocks every flip-flop
-except the reset synchronizer, and ``scan_en`` is 1. Each of the 16 chains
-runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flops have only an
-inverted output, so a chain passes its data inverted once for each
-flip-flop, and the testbench must allow for that.
+In ``shift`` mode ``scan_mode`` is 1, so ``clk_scan`` clocks every
+flip-flop, the reset synchronizer's too, and ``scan_en`` is 1. Every
+flip-flop except the two reset synchronizer flip-flops is on a chain. Each of
+the 16 chains runs from ``scan_in[i]`` to ``scan_out[i]``. The scan
+flip-flops have only an inverted output, so a chain passes its data inverted
+once for each flip-flop, and the testbench must allow for that.
