@@ -28,9 +28,9 @@ Neighbours
    * - Neighbour
      - What it must provide
    * - Core store ports
-     - a credit counter per port that starts at ``PORT_CREDITS`` (4) after
-       reset, and the rules for the core in "Mynah-NTX interface", section
-       "Store ports"
+     - a credit counter per port that is zero in reset and is filled by the
+       ``PORT_CREDITS`` (4) credit pulses that follow it, and the rules for
+       the core in "Mynah-NTX interface", section "Store ports"
    * - Mesh stop
      - a credit loop of at most 5 cycles (flit on the pins to its credit
        pulse on ``mesh_credit``), an input buffer of ``MESH_CREDITS`` (12)
@@ -140,7 +140,11 @@ register through the bank decode and two selects, which keeps the commit
 latency at 8 cycles. That path uses the block's whole share of the period
 and was rev B's worst path at sign-off (+7.9 ps, run b02), so a core port
 whose wires arrive later than its budget fails there first. The 1.2 GHz grade
-captures those pins only in the input register, behind the bank decode.
+captures those pins only in the input register, behind the bank decode. In
+every configuration ``cfg_valid`` and ``cfg_data[31:30]`` also reach
+``cfg_ready`` and the configuration unit's beat and packet state registers
+through its beat and last-beat gates ("Mynah-NTX interface", first
+section).
 
 Power
 -----
