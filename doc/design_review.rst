@@ -73,8 +73,9 @@ D1 to D5.
      - The port issues one operation a cycle with two bank requests
        outstanding and retires in order, and the scheduler register drives
        the SRAM read pins. The worst uncontended case is 8 cycles.
-     - ``+test=latency`` (commit after stored words and right behind an
-       eight-word burst, larger one printed as
+     - ``+test=latency`` (commit after stored words, right behind an
+       eight-word message written as fast as the port's credits allow and
+       right behind a one-word message's write, the largest printed as
        ``uncontended_commit_latency_cycles``)
    * - R3
      - The tail read of core 5's slot 2 and a squash of its slot 6 free two

@@ -187,7 +187,9 @@ write that was not granted is issued again after the younger one, so writes
 of one port to different words can be stored out of order.
 
 Because a port does not present an operation again before its grant has
-returned, a bank does not see a stale request.
+returned, a bank does not see a stale request. The credit timing that
+follows from this at the pins is in "Mynah-NTX interface", section "Credit
+timing".
 
 Write check
 ~~~~~~~~~~~
@@ -236,7 +238,8 @@ dropped squashes included, so the count never exceeds 2. Returns are
 delivered only while the slot is FREE, one a cycle for each core, and two
 owed returns give two pulses. With 6 slots a core has at most 12 returns
 pending, which is why a return can wait up to 11 cycles (2 x
-``SLOTS_PER_CORE`` - 1).
+``SLOTS_PER_CORE`` - 1). The bounds at the pins are in "Mynah-NTX
+interface", section "Slot returns".
 
 A freed slot can't be written again before the read of its tail has
 finished. The return pulse is registered a cycle after the tail read is
@@ -325,17 +328,23 @@ commit in cycle 0, so the commit must wait for word 7.
      - head flit valid on the mesh pins
 
 A commit therefore reaches the first flit in 8 cycles, one cycle inside the
-limit of 9. A commit right behind a back-to-back burst of eight writes gives
-the same count. The words of one message lie in different banks, so the port
-issues one of them a cycle and the last one retires in cycle 2 as above.
+limit of 9. A core can't present a longer burst right ahead of a commit:
+with ``PORT_CREDITS`` = 4 at most four stores are back to back and at most
+four fall in any six cycles ("Mynah-NTX interface", section "Credit
+timing"). The fastest eight-word message has its writes in cycles -12 to -9
+and -6 to -3 and its commit in cycle 0. Its words lie in different banks, so
+the port issues one of them a cycle, the last one retires in cycle 0, and
+the head flit is on the pins in cycle 7; ``+test=latency`` measures that
+case on every port.
 
 Egress and throughput
 ---------------------
 
 The scheduler serves the 16 commit queue heads round robin. A pending
-configuration response goes at the next message boundary, ahead of the core
-messages. A pick puts the slot's row and the four read enables of the head
-on the SRAM pins in the next cycle, and those of the tail in the cycle after.
+configuration response goes at the next pick, ahead of the core messages
+("Mynah-NTX interface", section "Configuration port", gives its cycle). A
+pick puts the slot's row and the four read enables of the head on the SRAM
+pins in the next cycle, and those of the tail in the cycle after.
 The scheduler picks at most once every two cycles, in either phase.
 
 The scheduler picks a message only when it holds two mesh credits, and it
@@ -392,7 +401,8 @@ Configuration
 south band. It decodes a one-beat read or a two-beat write, updates or reads
 its register, and asks the egress for a response message of length 2. It
 keeps ``cfg_ready`` low from the last beat of a packet until that response
-has left. The packet format, the response and the register map are given in
+has left (the cycles are in "Mynah-NTX interface", section "Configuration
+port"). The packet format, the response and the register map are given in
 "Mynah-NTX interface", sections "Configuration port" and "Registers". With
 ``SLOTS_PER_CORE`` = 6, ``MESH_CREDITS`` = 12 and ``PORT_CREDITS`` = 4,
 ``PARAMS`` reads 0x40C6 (0x40E6 in rev B1, see "Rev B1").
@@ -816,16 +826,25 @@ are ample for a buffer and a few microns of wire, but none of the block's
 inner paths fits in them. Every input is therefore captured in a flip-flop at
 its pin and every output is driven from one.
 
-Rev A and rev B have one exception. Each core port's ``core_op``,
-``core_slot`` and ``core_word`` also reach the port's candidate register
-through the bank decode and two selects, so that a store that reaches an idle
-port is issued in the next cycle. Without it the store would wait a cycle in
-the input register, and the commit latency would be 9 cycles instead of 8.
+Two groups of inputs also reach other registers. In every configuration
+``cfg_valid`` and ``cfg_data[31:30]`` reach ``cfg_ready`` and the
+configuration unit's beat and packet state registers through its beat and
+last-beat gates, so that ``cfg_ready`` falls in the cycle after a packet's
+last beat; a registered copy of the opcode would leave it high for one more
+beat. These gates lie in the configuration port's 361 ps from pin to
+register.
+
+The other group is at the core ports of rev A and rev B. Each core port's
+``core_op``, ``core_slot`` and ``core_word`` also reach the port's
+candidate register through the bank decode and two selects, so that a store
+that reaches an idle port is issued in the next cycle. Without it the store
+would wait a cycle in the input register, and the commit latency would be 9
+cycles instead of 8.
 The path has the core port's 448 ps from pin to register. The decode and
 selects take about 190 ps of it, and the hold delay that the pins need at the
 fast corner sits on the same net and took about 200 ps more at SS in run
 b02, where this path was the worst at sign-off (+7.9 ps). The 1.2 GHz grade
-removes the exception (section "1.2 GHz grade").
+removes this group (section "1.2 GHz grade").
 
 Path budgets
 ~~~~~~~~~~~~
@@ -1527,8 +1546,10 @@ the ``BENCH`` line, and any script that runs the bench must do the same.
        loop 5 and 12 credits. The run prints ``FIGURE cycles_per_message``
        (at most 2.0) and gives the activity for power.
    * - ``+test=latency``
-     - commits after stored words, right behind a back-to-back eight-word
-       burst, on every slot of every port, and with each port's last word
+     - commits after stored words, right behind an eight-word message
+       written as fast as the port's credits allow (writes in cycles -12 to
+       -9 and -6 to -3, commit in cycle 0), right behind a one-word message's
+       write, on every slot of every port, and with each port's last word
        in one bank just ahead of its neighbour's. The run prints the
        largest latency as
        ``FIGURE uncontended_commit_latency_cycles`` (at most 8, limit 9).
