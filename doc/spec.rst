@@ -328,14 +328,14 @@ commit in cycle 0, so the commit must wait for word 7.
      - head flit valid on the mesh pins
 
 A commit therefore reaches the first flit in 8 cycles, one cycle inside the
-limit of 9. A core can't present a longer burst right ahead of a commit:
-with ``PORT_CREDITS`` = 4 at most four stores are back to back and at most
-four fall in any six cycles ("Mynah-NTX interface", section "Credit
-timing"). The fastest eight-word message has its writes in cycles -12 to -9
-and -6 to -3 and its commit in cycle 0. Its words lie in different banks, so
-the port issues one of them a cycle, the last one retires in cycle 0, and
-the head flit is on the pins in cycle 7; ``+test=latency`` measures that
-case on every port.
+limit of 9. A core can't present eight writes back to back ahead of a
+commit: with ``PORT_CREDITS`` = 4 at most four stores are back to back, and
+at most four writes that are stored fall in any six cycles ("Mynah-NTX
+interface", section "Credit timing"). The fastest eight-word message has its
+writes in cycles -12 to -9 and -6 to -3 and its commit in cycle 0. Its
+words lie in different banks, so the port issues one of them a cycle, the
+last one retires in cycle 0, and the head flit is on the pins in cycle 7;
+``+test=latency`` measures that case on every port.
 
 Egress and throughput
 ---------------------
@@ -831,8 +831,8 @@ Two groups of inputs also reach other registers. In every configuration
 configuration unit's beat and packet state registers through its beat and
 last-beat gates, so that ``cfg_ready`` falls in the cycle after a packet's
 last beat; a registered copy of the opcode would leave it high for one more
-beat. These gates lie in the configuration port's 361 ps from pin to
-register.
+beat. These gates count against the configuration port's 361 ps from pin
+to register.
 
 The other group is at the core ports of rev A and rev B. Each core port's
 ``core_op``, ``core_slot`` and ``core_word`` also reach the port's
